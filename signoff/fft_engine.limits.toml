@@ -1,0 +1,23 @@
+# fft_engine partition: the specification's limits.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 18000                  # twice the partition's own estimate of 9,000
+
+[limits]
+ir_drop_pct = 1.0              # the partition's share of the 3% static drop per rail; the chip level holds 2.0%
+
+[routing]
+top_layer = "Metal5"           # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1" # supply pins on TopMetal1, joined from the chip's TopMetal2
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 9.775
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
