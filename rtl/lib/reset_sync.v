@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases after two clock edges.
+// In test mode the raw reset passes straight through, so scan controls every reset.
+module reset_sync (
+  input  clk,
+  input  rst_n_in,
+  input  test_mode,
+  output rst_n_out
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+endmodule
