@@ -1,0 +1,119 @@
+Oderzo-ACQ design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below has its failing case,
+its severity, the fix in the plan (or the reason there is none) and the test
+or run that covers it. A second review of the plan added the cases S1 to S3.
+The last column says what has been run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the bank chosen by address parity and bit 0, cycle 10,240 of a
+       forward transform has stage 9 writing 0x7E1 and 0x7E3 while stage 10
+       reads 0x000 and 0x001, and two of them share a bank for 8 cycles.
+     - critical
+     - Bank = {parity, bit 10}, so each transform has one diagonal-to-row
+       boundary, which waits 8 cycles; a transform takes 11,280 cycles.
+     - PENDING
+   * - R2
+     - A 2 ms bin took 40,984 cycles, 20,492 per ms against 20,000.
+     - major
+     - First product in the forward FFT's last stage, last product at 2 bins
+       per cycle, search in the inverse FFT's last stage, CODE and COH split
+       by bin bit 10, a second complex multiplier. A 2 ms bin takes 36,912
+       cycles plus fill.
+     - PENDING
+   * - R3
+     - A 1 ms bin needs 22,528 cycles for its two transforms alone, over
+       20,000.
+     - major
+     - None within the architecture. The bin takes about 24,600 cycles and
+       stays an open item of the throughput check.
+     - PENDING
+   * - R4
+     - A reset synchronizer on SCLK releases only after two SCLK edges, so
+       the first two bits of the first frame after RST_N are lost.
+     - major
+     - The SPI bit counter and shift register are reset while RST_N is low or
+       CS_N is high, released by CS_N falling; first CS_N fall 100 ns after
+       RST_N rises.
+     - PENDING
+   * - R5
+     - CS_N may rise 0 to 12 ns after the last SCLK edge while the core
+       samples the word 19.6 to 39.1 ns later, so a CS_N reset of the shift
+       register loses the write.
+     - major
+     - A holding register and the request toggle take the word on the last
+       bit and are reset by RST_N alone.
+     - PENDING
+   * - R6
+     - A 1.60 mm core in a 2.06 mm die leaves 230 um per side, less than the
+       180 um pad, 70 um bond pad and seal ring need.
+     - critical
+     - The floorplan script derives the die from the core as core + 2 x (seal
+       ring + bond pad + pad + core ring and gap), about 2.30 mm.
+     - PENDING
+   * - R7
+     - Every output drives 10 pF, over the output pads' Liberty limit of
+       2.10 pF (16 mA) and 2.63 pF (30 mA) at the slow corner.
+     - major
+     - The board load stays 10 pF, within the pads' tables (15 pF), and each
+       output pad's outside pin is listed as a macro pin with that reason.
+     - PENDING
+   * - R8
+     - The ``fe_clk`` reset synchronizer needs FE_CLK edges, which may not
+       come before FE_EN is set, so a capture could start against a packer
+       still in reset.
+     - major
+     - The ``fe_clk`` domain reports its release through a synchronizer, and
+       a capture is accepted only after that.
+     - PENDING
+   * - R9
+     - The east band holds about 119,000 um2 of cells at 56%, while the
+       register and result files with the search need about 315,000 um2.
+     - minor
+     - The bands are placement guides; the register and result files may use
+       the middle band, and the partition's load pins sit below CAP0's halo.
+     - PENDING
+   * - R10
+     - The north and south edges are almost filled by macros, so their pads
+       cannot reach the core head-on.
+     - minor
+     - 40 um channels between the macros carry those signals, CORE_CLK faces
+       the channel between COH0 and COH1, and the west and east signal pads
+       sit between the corner macros.
+     - PENDING
+   * - S1
+     - A search started right after a 4 ms capture is armed reads millisecond
+       0 after about 12,300 cycles, long before the capture (about 409,200
+       cycles) has written it, and its reads collide with the capture's
+       writes. A capture armed during a search overwrites the samples.
+     - major
+     - A start during a capture is held until the capture ends; a capture
+       request during a search is refused and flagged (STATUS.CAP_REFUSED).
+     - PENDING
+   * - S2
+     - An RST_N pulse during a transform clears the registers that drive
+       TWID's pins at an arbitrary time, possibly inside the macro's setup
+       window, which can corrupt a twiddle that is loaded only at boot.
+     - major
+     - Registers that drive SRAM pins have no asynchronous reset and are
+       cleared at a clock edge, so TWID keeps its contents across RST_N.
+     - PENDING
+   * - S3
+     - In the scan capture cycle the ``fe_clk`` and ``sclk`` registers pass
+       data to ``core_clk`` registers on one clock, which neither mode timed
+       when ``shift`` held SCAN_EN at 1.
+     - major
+     - The ``shift`` mode's constraints leave SCAN_EN free, with every
+       register on ``core_clk``, so the capture cycle is timed at 40 ns.
+     - PENDING

@@ -1,0 +1,552 @@
+Oderzo-ACQ specification
+========================
+
+Oderzo-ACQ is a snapshot GPS L1 acquisition chip in IHP SG13G2. It stores up
+to 4 ms of 2-bit complex samples from a front-end, then searches up to eight
+assisted satellites over a few Doppler bins each by FFT correlation, and leaves
+the best code phase, bin, peak and noise power of each satellite in a result
+file that the host reads over SPI. The core runs at 102.3 MHz (9.775 ns), 25
+times the sample rate. This document is the plan of the design, with its
+floorplan and clocking. What the host sees at the pins and registers is in
+*Oderzo-ACQ host interface*, and the review findings are in *Oderzo-ACQ design
+review*.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Chip level, with pads and seal ring
+     - ``oderzo``
+   * - Core inside the pad ring, flattened into ``oderzo``
+     - ``oderzo_core``
+   * - Hardened partition, its own level
+     - ``fft_engine``
+   * - Clocks (SDC names)
+     - ``core_clk`` on CORE_CLK (and on ``clk`` of ``fft_engine``),
+       ``fe_clk`` on FE_CLK, ``sclk`` on SCLK
+   * - Modes
+     - ``func``, ``shift``
+   * - Sizing parameter
+     - ``FFT_W``, FFT precision per component, 12 to 16
+
+Normal operation
+----------------
+
+At boot the host loads the 256 octant twiddles, then writes the assistance
+for up to eight satellites and sets the capture length, the coherent length
+and the number of bins in CONFIG. It sets FE_EN, waits for STATUS.FE_READY,
+and raises CAPTURE (or writes CONTROL.CAPTURE). The capture unit stores the
+next CAP_MS milliseconds of samples. The host then writes CONTROL.START. For
+each enabled satellite the chip transforms the satellite's Gold code once,
+then runs each Doppler bin through the resampler, forward FFT, product unit,
+inverse FFT and search, and keeps the best bin. When the last satellite is
+done the chip raises IRQ_N (if enabled) and the host reads the results.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - capture
+     - top
+     - samples packed 8 to a word in ``fe_clk``, handed to ``core_clk`` by a
+       toggle synchronizer, written to CAP0 then CAP1
+   * - resampler
+     - top
+     - code-phase NCO that gives the capture word address, carrier NCO with
+       frequency and rate, wipe-off, 2 output points per cycle
+   * - fft_engine
+     - partition
+     - radix-2 2048-point FFT, one butterfly per cycle, in place in four banks,
+       DIF forward and DIT inverse, octant unit, bank crossbar, per-stage
+       scaling with saturation, stream mode
+   * - code unit
+     - top
+     - Gold code of PRN 1 to 32 at 2048 points per ms, and the store of its
+       conjugated spectrum in CODE0 and CODE1
+   * - product unit
+     - top
+     - two complex multipliers, coherent sums in COH0 and COH1
+   * - peak and noise search
+     - top
+     - power of the inverse transform's output, the six largest powers, the
+       mean power
+   * - result file
+     - top
+     - 8 satellites by 5 words
+   * - SPI and registers
+     - top
+     - mode 0 slave in ``sclk``, register file and memory windows in
+       ``core_clk``
+   * - sequencer, resets, clock muxes
+     - top
+     - acquisition order, capture and search interlock, IRQ_N, FE_EN, reset
+       synchronizers, test clock multiplexers
+
+Number formats
+--------------
+
+The rounding shift used throughout is round half up,
+``rsh(x, n) = (x + 2^(n-1)) >>> n`` for ``n >= 1`` and ``x`` for ``n = 0``.
+``sat(x, w)`` clamps ``x`` to the ``w``-bit two's complement range. Every
+saturation that changes a value sets a sticky flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Front-end sample
+     - I and Q, each sign (bit 1) and magnitude (bit 0): 00, 01, 10, 11 mean
+       +1, +3, -1, -3
+   * - Capture word
+     - sample ``j`` of a word (0 first in time) in bits ``[4j+3:4j]`` as
+       {I1, I0, Q1, Q0}
+   * - FFT bank word
+     - real part in bits ``[16+FFT_W-1:16]``, imaginary part in
+       ``[FFT_W-1:0]``, other bits 0
+   * - Twiddle word
+     - cos in ``[31:16]``, sin in ``[15:0]``, signed Q2.14, so that 1.0 is
+       16384 exactly
+   * - CODE word
+     - {re[7:0], im[7:0]}, the conjugated code spectrum
+   * - COH word
+     - {re[15:0], im[15:0]}, saturating coherent sums
+   * - Code-phase position
+     - 14.24 bits unsigned, sample index modulo 16,384
+   * - Carrier phase, frequency, rate
+     - 32 bits (cycles), 32.16 bits (cycles per point), 32 bits signed added
+       to the 48-bit frequency each point
+
+Scaling with FFT_W. Resampled points use at most 6 bits and are placed
+sign-extended in ``FFT_W`` bits. The code unit's samples are
+``+-2^(FFT_W-6)``. The code spectrum is stored as ``rsh(X, FFT_W-8)``
+saturated to 8 bits, the product of an FFT word and a CODE word is stored as
+``rsh(p, FFT_W-6)`` saturated to 16 bits, and a coherent sum goes back into
+the FFT as ``rsh(v, 16-FFT_W)`` saturated to ``FFT_W`` bits. The per-stage
+halving of each transform is set by SCALE_FWD, SCALE_INV and SCALE_CODE. So
+the host sees the same result words at every ``FFT_W``, with more or less
+rounding noise.
+
+FFT engine
+----------
+
+The engine computes a 2048-point radix-2 transform with one butterfly per
+cycle, in place in four 512x32 single-port banks. The forward transform is
+decimation in frequency, natural order in and bit-reversed order out (word
+``a`` holds bin ``bitrev11(a)``). The inverse is decimation in time,
+bit-reversed in and natural out, so neither direction reorders data.
+
+Bank map
+~~~~~~~~
+
+Each cycle of a stage the butterfly reads two words and writes back the two
+words that it read ``L = 8`` cycles earlier, so each of the four banks must see
+exactly one access. A word ``a`` lives in bank ``{parity(a[10:0]), a[10]}`` at
+row ``a[9:1]``. The two words of a butterfly differ in one bit, so they always
+differ in parity. A stage that pairs on bit 10 puts its words on a diagonal of
+the 2 x 2 bank grid, and every other stage puts them on a row.
+
+Butterfly order
+~~~~~~~~~~~~~~~
+
+Stage ``s`` (0 to 10) of the forward transform pairs on bit ``b = 10 - s``, and
+of the inverse on ``b = s``. With the butterfly counter ``c`` (0 to 1023), the
+low word's address ``a`` has bit ``b`` clear and is formed as follows.
+
+* On bit 10 (the diagonal stage), ``a[9:0]`` is ``c`` with bit 3 replaced by the
+  parity of ``c``. The low word's parity is then ``c[3]``, so the diagonal
+  changes every 8 butterflies.
+* On any other bit (a row stage), ``a[10] = c[3]`` and the remaining nine
+  address bits, from the lowest, take ``c[0], c[1], c[2], c[4], ..., c[9]``.
+
+Reads in a block of 8 butterflies therefore use the other row or diagonal from
+the writes then in flight. Stage ``s+1`` starts the cycle after the last read of
+stage ``s``, since its first 8 butterflies read the row that the last 8 writes
+of stage ``s`` leave alone. The one boundary where a diagonal stage meets a row
+stage (after forward stage 0, before inverse stage 10) waits 8 cycles, because
+a diagonal pair and a row pair always share a bank. A transform takes
+11 x 1,024 + 8 + 8 = 11,280 cycles from its first read to its last write. The
+reference model checks conflict freedom and read-after-write order for every
+cycle of both directions (design review R1), and the RTL asserts it on every
+bank access.
+
+Twiddles and the octant unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pair with low address ``a`` in a stage of span ``h = 2^b`` uses
+``W^k = exp(-j 2 pi k / 2048)`` with ``k = (a mod h) << (10 - b)``. TWID holds
+cos and sin for ``k = 0..255``. The octant unit builds any ``k`` from 0 to 1023
+by swapping and negating table entries. ``k = 256`` and ``k = 768`` fall just
+outside the table and come from the constant 11585 (cos 45 degrees).
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - cos
+     - sin
+   * - 0 to 255
+     - T_cos[k]
+     - T_sin[k]
+   * - 256
+     - 11585
+     - 11585
+   * - 257 to 511
+     - T_sin[512-k]
+     - T_cos[512-k]
+   * - 512 to 767
+     - -T_sin[k-512]
+     - T_cos[k-512]
+   * - 768
+     - -11585
+     - 11585
+   * - 769 to 1023
+     - -T_cos[1024-k]
+     - T_sin[1024-k]
+
+The forward transform uses ``cos - j sin`` and the inverse ``cos + j sin``.
+
+Butterfly
+~~~~~~~~~
+
+A complex multiply by a twiddle is rounded as
+``(x_r w_r - x_i w_i + 8192) >>> 14`` and ``(x_r w_i + x_i w_r + 8192) >>> 14``.
+
+* Forward: ``u = A + B``, ``t = (A - B) W``.
+* Inverse: ``t = B conj(W)``, ``u = A + t``, ``v = A - t``.
+
+If the stage's scale bit is set, every result is halved with ``rsh(., 1)``.
+Results are saturated to ``FFT_W`` bits and written back, the first to the low
+address. A saturation sets the sticky overflow flag (STATUS.FFT_OVF).
+
+Stream mode
+~~~~~~~~~~~
+
+In stream mode the last stage sends its two results on the ``fo_`` port
+instead of writing them back. The forward transform's last stage pairs words
+``2j`` and ``2j+1``, that is bins ``k = bitrev10(j)`` and ``k + 1024``, and the
+inverse transform's last stage pairs points ``a`` and ``a + 1024``. The code
+unit, the product unit and the search take their data from this stream.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Accesses per cycle
+   * - CAP0, CAP1
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 16,384 samples, 8 per word, CAP0 first
+     - 1 read (resampler or host) or 1 write (capture)
+   * - BANK0 to BANK3
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - FFT data, one complex point per word
+     - one each
+   * - TWID
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - octant twiddles, loaded by the host
+     - 1 read, or a host access when idle
+   * - CODE0, CODE1
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - conjugated code spectrum, word ``2j`` in CODE0 and ``2j+1`` in CODE1
+     - 2 writes, 2 reads or 1 read
+   * - COH0, COH1
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - coherent sums, indexed like CODE
+     - 2 writes, 2 reads, or 1 read and 1 write on different memories
+
+Every macro sits behind a wrapper that ties BIST off, the delay select high
+and the bit masks high. Clock to output at the slow corner is 7.4 ns
+(1024x32), 7.3 ns (1024x16), 6.5 ns (512x32) and 5.3 ns (256x32). With 5% OCV
+and 0.3 ns of uncertainty a 1024-word read leaves about 1.7 ns, so every read
+port goes straight into a register placed at the pins, and every SRAM input
+comes straight from a register.
+
+The registers that drive SRAM pins have no asynchronous reset. They are
+cleared synchronously by the core reset and the soft reset, so an RST_N pulse
+at any moment changes the pins of a memory only at a clock edge, and TWID keeps
+its contents across RST_N while CORE_CLK runs.
+
+Processing chain
+----------------
+
+Capture
+~~~~~~~
+
+In the ``fe_clk`` domain the front-end pins are registered on the rising edge
+of FE_CLK and packed eight samples to a word. A complete word is copied to a
+holding register and a toggle flips. In ``core_clk`` the toggle passes a
+two-flop synchronizer, and the word is written to the next capture address if
+a capture is running. A capture starts with the next complete word after it is
+accepted and writes ``(CAP_MS x 4092 + 7) / 8`` words (512, 1,023, 1,535 and
+2,046 words for 1 to 4 ms). Sample ``n`` of the capture lies in word ``n >> 3``,
+in CAP0 below word 1,024 and in CAP1 above.
+
+A capture is requested by a rising edge of CAPTURE or by CONTROL.CAPTURE. It is
+accepted only when the ``fe_clk`` domain reports that it is out of reset and no
+capture or search is running. Otherwise it is refused and STATUS.CAP_REFUSED is
+set.
+
+Resampler
+~~~~~~~~~
+
+The resampler maps each millisecond of samples onto 2048 points corrected for
+code Doppler, and wipes off the carrier. Its position NCO starts each bin at
+``START << 24`` and adds STEP (format 1.24, from 1.0 to just under 2.0) for
+each point, continuing across the bin's milliseconds. Point ``p`` is the sum of
+the wiped samples ``floor(pos_p)`` to ``floor(pos_{p+1}) - 1``, which is one or
+two samples. Sample indices wrap at 16,384.
+
+The carrier NCO starts each bin with phase 0 and frequency ``F0 + b x DF`` for
+bin ``b`` (cycles per point times 2^32). Each point adds the frequency to the
+phase and the rate to the 48-bit frequency, so the NCO follows a linear
+Doppler drift. Every sample of point ``p`` is wiped with the phase of point
+``p``. The top three phase bits select a rotation in 45 degree steps, centred
+in each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase[31:29]
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+A sample (I, Q) becomes ``(I cos + Q sin, Q cos - I sin)``. The resampler
+writes points ``2i`` and ``2i+1`` of a millisecond to FFT words ``2i`` and
+``2i+1`` in one cycle, and reads at most one capture word per cycle. Its
+position-to-address step is one cycle, because each address follows from the
+last position.
+
+Code unit
+~~~~~~~~~
+
+The code unit generates the C/A Gold code of the satellite from two 10-bit
+shift registers (G1 with feedback x^10 + x^3 + 1, G2 with
+x^10 + x^9 + x^8 + x^6 + x^3 + x^2 + 1, both starting at all ones), taking the
+G2 output from the two phase-selection taps of the PRN, as the *Navstar GPS
+Space Segment/Navigation User Interfaces* specification lists them in its code
+phase assignments (section 3.2.1.3). Point ``p`` of 2048 takes
+chip ``floor(p x 1023 / 2048)``. Chip value 0 gives ``+2^(FFT_W-6)`` and 1 gives
+``-2^(FFT_W-6)``. The unit loads two points per cycle, the engine runs a
+forward transform with SCALE_CODE in stream mode, and the unit stores each
+stream pair as CODE0[j] and CODE1[j], conjugated and scaled to 8 + 8 bits.
+
+Product unit
+~~~~~~~~~~~~
+
+For an FFT word X and the CODE word C of the same bin, the product is
+``P = sat16(rsh(X C, FFT_W - 6))`` per component. COH holds saturating 16-bit
+sums. A bin of N coherent milliseconds runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Millisecond
+     - Forward FFT
+     - Product pass
+   * - first (N >= 2)
+     - stream mode
+     - COH0[j], COH1[j] = P, two bins per cycle, inside the last stage
+   * - middle
+     - written back
+     - COH = COH + P, one bin per cycle, reading one COH memory while writing
+       the other
+   * - last
+     - written back
+     - FFT word = COH + P, two bins per cycle, written back into the banks as
+       the inverse transform's input
+   * - only (N = 1)
+     - written back
+     - FFT word = P, two bins per cycle
+
+In the last pass each cycle reads two FFT words and writes back two others
+read a fixed number of cycles earlier. The pass visits the word pairs in an
+order in which bit 10 of the address changes every as many pairs as that
+distance, so reads and writes never share a bank. The reference model checks
+that order.
+
+Peak and noise search
+~~~~~~~~~~~~~~~~~~~~~
+
+The inverse transform runs in stream mode, and the search takes both points of
+each cycle (point ``a`` first, then ``a + 1024``). Power is ``re^2 + im^2``. The
+search keeps the six largest powers with their point indices, sorted. A new
+point goes in before the first entry with a smaller power, so that of equal
+powers the earlier one stays ahead, and the seventh entry falls off. The
+peak is the first entry. The second peak is the first entry whose circular
+distance from the peak is more than 2 points, which always exists, since at
+most five points lie within 2 of the peak. Noise is the sum of all 2048 powers
+shifted right by 11. A bin replaces the satellite's kept result only if its
+peak power is strictly greater, and bin 0 is always kept.
+
+Sequencer and cycle budget
+--------------------------
+
+CONTROL.START latches CONFIG, the scale settings and the assistance, clears
+every result's valid bit and runs the satellites with EN set in order 0 to 7.
+A start is refused (STATUS.START_REFUSED) during a search, when no capture is
+valid, or when COH_MS is longer than CAP_MS. A start during a capture is held
+(STATUS.START_PENDING) and runs when the capture ends. A capture request during
+a search is refused, so a search never reads samples that a capture is still
+writing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - resample one millisecond, 2 points per cycle
+     - 1,024
+   * - FFT, 11 stages of 1,024 butterflies, one 8-cycle wait, drain
+     - 11,280
+   * - first millisecond's product, inside the forward FFT's last stage
+     - 0
+   * - middle millisecond's product and sum, one bin per cycle
+     - 2,048
+   * - last millisecond's product, two bins per cycle
+     - 1,024
+   * - inverse FFT, with the search in its last stage
+     - 11,280
+   * - code transform per satellite (load, FFT, store in its last stage)
+     - 12,304
+
+A bin of N coherent milliseconds (N of 2 to 4) takes
+``N x 12,304 + (N - 2) x 2,048 + 12,304`` cycles plus the fill between passes,
+which the testbench measures. That is 36,912 cycles for 2 ms (18,456 per ms),
+51,264 for 3 ms and 65,616 for 4 ms (16,404 per ms), within the requirement of
+20,000 cycles per coherent millisecond. Eight satellites by five 4 ms bins take
+``8 x 12,304 + 40 x 65,616``, about 2.72 M cycles, within 3.3 M.
+
+A 1 ms bin takes about 24,600 cycles (resample, FFT, product, inverse FFT),
+because its two transforms alone take 22,528 cycles at one butterfly per cycle.
+It does not meet 20,000 cycles per coherent millisecond. This conflict within
+the requirements is an open item of the project's throughput check, and the
+testbench reports the measured figure as ``bin1_cycles``.
+
+The chip counts cycles in two read-only registers. BIN_CYCLES is the length of
+the last finished bin from its first capture read to its result write, and
+CODE_CYCLES the length of the last code transform from its first load to its
+last CODE write.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - core_clk
+     - 9.775 ns, 40 ns in shift
+     - CORE_CLK pad, south
+     - everything but the two below
+   * - fe_clk
+     - 244.379 ns
+     - FE_CLK pad, west
+     - sample register and packer
+   * - sclk
+     - 50 ns (20 MHz at most)
+     - SCLK pad, east
+     - SPI shift register, bit counter and holding register
+
+The three clocks are asynchronous. The crossings are the capture word (held
+data, qualified by its toggle's synchronizer), the SPI write request and read
+request into ``core_clk`` and the read data back into ``sclk`` (toggle
+handshakes, the data held and qualified), CAPTURE (two-flop synchronizer),
+the ``fe_clk`` domain's out-of-reset flag (two-flop synchronizer) and RST_N.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - RST_N
+     - 1 us (four FE_CLK cycles)
+     - asserts at once in every domain and releases through a synchronizer in
+       ``core_clk`` and ``fe_clk``; every register returns to its reset value,
+       the SPI holding register and toggles included; the memories keep their
+       contents while CORE_CLK runs
+   * - soft reset (CONTROL.SOFT_RESET)
+     - 4 core cycles, generated inside
+     - clears the sequencer and datapath in ``core_clk`` synchronously and stops
+       any capture or search; CONFIG, the scale settings, FE_CTRL, IRQ_EN, the
+       assistance, TWID and the results are kept; STATUS flags, IRQ_STATUS and
+       the cycle counters are cleared; the ``fe_clk`` and ``sclk`` domains are not
+       touched
+   * - CS_N high
+     - one SCLK period between frames
+     - holds the SPI bit counter and shift register in reset; the holding
+       register is not touched, so a write whose last bit was taken survives
+
+SCLK runs only inside a frame, so no synchronizer on SCLK could release a
+reset in time for the first bits (design review R4). The bit counter and shift
+register are held in reset while RST_N is low or CS_N is high, and released by
+CS_N falling, which is timed as a recovery check against SCLK. The first CS_N
+fall must come at least 100 ns after RST_N rises. FE_CLK may stop while FE_EN
+is low, so the ``fe_clk`` domain reports its release through a synchronizer and
+a capture is accepted only after that (R8).
+
+Test mode and scan
+------------------
+
+TEST_MODE high clocks the ``fe_clk`` and ``sclk`` registers from CORE_CLK
+through clock multiplexers behind a wrapper, and takes every reset from RST_N
+directly. Scan uses four chains, SCAN_IN[3:0] to SCAN_OUT[3:0], balanced within
+2%, each with a segment inside ``fft_engine``, whose scan ports are declared in
+its RTL. Shift runs at 25 MHz with TEST_MODE and SCAN_EN high. Every clock gate
+is an sg13g2_slgcp_1 behind a wrapper, with its test enable on SCAN_EN. In the
+``shift`` mode's constraints SCAN_EN has no constant, so that the capture cycle
+after a shift, in which the ``fe_clk`` and ``sclk`` registers pass data to
+``core_clk`` registers on one clock, is timed for setup and hold at 40 ns.
+
+Engineering change provision
+----------------------------
+
+CONFIG[16] (FE_FORMAT) is reserved and reads 0. A later engineering change will
+decode offset-binary samples with I and Q swapped between the capture read
+register and the resampler's unpacker. Every path from the capture read
+register keeps at least 1.0 ns of setup slack, and free rows are left next to
+it, so that the patch of about 60 cells stays under 2% of instances.
