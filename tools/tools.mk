@@ -1,0 +1,27 @@
+# Tool commands of the flow. Only this folder names the tools.
+
+THREADS ?= 4
+
+# synthesis: tools/synth.tcl reads its settings, THREADS too, from the environment
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_VERSION = $(SYNTH) --version
+
+# place and route: runs a stage script of flow/scripts
+PNR = laypnr
+PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
+PNR_VERSION = $(PNR) --version
+
+# pictures and DEF reading in the open tool, without a display
+VIEW = openroad
+VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW) -exit -no_splash -no_init -threads $(THREADS)
+
+# simulation and equivalence
+SIM = poppy
+SIM_RUN = $(SIM) sim
+EQUIV = eqcheck
+EQUIV_RUN = $(EQUIV) --config
+
+# sign-off, early run on a placed DEF
+SIGNOFF = signoff
+SIGNOFF_EARLY = $(SIGNOFF) run signoff/$(LEVEL).toml --early
