@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Writes the synthetic search cases under tests/cases/ and checks what they find."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+import case_files
+import chain
+import fft
+import gen_capture
+
+FFT_W = 14
+SCALE_FWD = chain.RESET_SCALE_FWD
+SCALE_INV = chain.RESET_SCALE_INV
+SCALE_CODE = chain.RESET_SCALE_CODE
+BIN_SPACING = 125.0
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+
+class Planted:
+    """A satellite in the capture and the assistance slot that searches it.
+
+    `flags` are the R0 flags that the slot must show: FFT_OVF, COH_SAT and
+    CODE_SAT, in that order.
+    """
+
+    def __init__(self, slot, satellite, bin_offset=0.0, best_bin=0, start=0,
+                 flags=(0, 0, 0)):
+        self.slot = slot
+        self.satellite = satellite
+        self.prn = satellite.prn
+        self.best_bin = best_bin
+        self.first_doppler = satellite.doppler + bin_offset - best_bin * BIN_SPACING
+        self.doppler_rate = satellite.doppler_rate
+        self.step = satellite.step()
+        self.start = start
+        self.flags = flags
+
+
+class SquareWave:
+    """A square-wave capture (no satellite) and the slot that searches it for a PRN.
+
+    I and Q carry the same +-1 wave of `cycles` per ms, negated from
+    millisecond `inverted_from_ms` on. The slot's carrier word is zero and its
+    STEP nominal, so every millisecond gives exactly 2048 points and the wave
+    lands on forward bin `cycles` and its mirror.
+    """
+
+    def __init__(self, slot, prn, cycles, inverted_from_ms, flags):
+        self.slot = slot
+        self.prn = prn
+        self.cycles = cycles
+        self.inverted_from_ms = inverted_from_ms
+        self.best_bin = 0
+        self.first_doppler = 0.0
+        self.doppler_rate = 0.0
+        self.step = gen_capture.NOMINAL_STEP
+        self.start = 0
+        self.flags = flags
+
+    def samples(self, cap_ms):
+        count = chain.capture_words(cap_ms) * 8
+        return gen_capture.square_wave(count, self.cycles,
+                                       self.inverted_from_ms * chain.SAMPLES_PER_MS)
+
+
+class Case:
+    def __init__(self, name, description, cap_ms, coh_ms, nbins, planted, seed,
+                 scale_code=SCALE_CODE, start=0):
+        self.name = name
+        self.description = description
+        self.cap_ms = cap_ms
+        self.coh_ms = coh_ms
+        self.nbins = nbins
+        self.planted = planted
+        self.seed = seed
+        self.scale_code = scale_code
+        self.start = start
+
+
+Sat = gen_capture.Satellite
+
+CASES_LIST = [
+    Case("workload_4ms",
+         "Workload: one satellite, its code transform and one 4 ms bin.",
+         4, 4, 1,
+         [Planted(0, Sat(12, 1500.3, 2250.0, 45.0, doppler_rate=0.8), bin_offset=-20.0)],
+         seed=101),
+    Case("bin_2ms",
+         "One satellite, one 2 ms bin from a 2 ms capture.",
+         2, 2, 1,
+         [Planted(3, Sat(31, 77.6, -3350.0, 45.0, doppler_rate=-0.4), bin_offset=30.0)],
+         seed=102),
+    Case("bin_3ms",
+         "One satellite, one 3 ms bin from sample 2000 of a 4 ms capture, with a "
+         "code Doppler of its own.",
+         4, 3, 1,
+         [Planted(6, Sat(5, 2040.2, 800.0, 45.0, code_doppler=-2.0e-6), start=2000)],
+         seed=103, start=2000),
+    Case("bin_1ms",
+         "One satellite, one 1 ms bin from a 1 ms capture.",
+         1, 1, 1,
+         [Planted(7, Sat(1, 5.4, 4700.0, 45.0), bin_offset=-10.0)],
+         seed=104),
+    Case("multi_5bins",
+         "Two satellites, five 4 ms bins each, best bins 3 and 1.",
+         4, 4, 5,
+         [Planted(1, Sat(3, 333.0, 1000.0, 46.0, doppler_rate=0.3), bin_offset=15.0,
+                  best_bin=3),
+          Planted(5, Sat(27, 1900.7, -2600.0, 46.0, doppler_rate=-0.6), bin_offset=-20.0,
+                  best_bin=1)],
+         seed=105),
+    Case("saturation",
+         "Saturation flags: a 60 dB-Hz satellite overflows its inverse transform, "
+         "SCALE_CODE 0x003 saturates the CODE store of PRN 25 and overflows the code "
+         "transform of PRN 7.",
+         4, 4, 1,
+         [Planted(0, Sat(20, 640.0, -1200.0, 60.0), flags=(1, 0, 0)),
+          Planted(1, Sat(25, 1111.0, 2900.0, 47.0), flags=(0, 0, 1)),
+          Planted(2, Sat(7, 200.0, 300.0, 45.0), flags=(1, 0, 0))],
+         seed=106, scale_code=0x003),
+    Case("coh_sat",
+         "COH_SAT alone: a 123 kHz square wave on I and Q, negated in the last ms, "
+         "searched for PRN 24 over one 4 ms bin.",
+         4, 4, 1,
+         [SquareWave(0, 24, 123, 3, flags=(0, 1, 0))],
+         seed=None),
+]
+
+
+def build(case):
+    settings = chain.Settings(chain.make_config(case.cap_ms, case.coh_ms, case.nbins),
+                              SCALE_FWD, SCALE_INV, case.scale_code, FFT_W)
+    twiddle = [fft.twiddle_word(*entry) for entry in fft.twiddle_table()]
+    assist = [0] * (chain.SATELLITES * chain.ASSIST_WORDS)
+    for planted in case.planted:
+        words = gen_capture.assist_words(planted.prn, planted.step,
+                                         planted.first_doppler, BIN_SPACING,
+                                         planted.doppler_rate, planted.start)
+        first = planted.slot * chain.ASSIST_WORDS
+        assist[first:first + chain.ASSIST_WORDS] = words
+    waves = [planted for planted in case.planted if isinstance(planted, SquareWave)]
+    if waves:
+        samples = waves[0].samples(case.cap_ms)
+    else:
+        samples = gen_capture.make_samples([planted.satellite for planted in case.planted],
+                                           case.cap_ms, start=case.start, seed=case.seed)
+    outcome = chain.run_search(settings, twiddle, assist, samples)
+    return settings, twiddle, assist, samples, outcome
+
+
+def square_wave_figures(wave, settings, twiddle, samples, bin_index):
+    """Forward words, CODE word and products at one bin, for the README."""
+    table = [fft.twiddle_from_word(word) for word in twiddle]
+    code = chain.code_transform(wave.prn, settings.scale_code, settings.fft_w, table)[0]
+    written = chain.capture_words(settings.cap_ms) * 8
+    points_re, points_im = chain.resample(samples, written, settings.coh_ms,
+                                          gen_capture.step_word(wave.step), 0, 0, 0)
+    address = fft.bitrev(bin_index, 11)
+    code_word = code[address & 1][address >> 1]
+    words = []
+    products = []
+    for ms in range(settings.coh_ms):
+        first = ms * fft.POINTS
+        forward = fft.transform(points_re[first:first + fft.POINTS],
+                                points_im[first:first + fft.POINTS],
+                                False, settings.scale_fwd, settings.fft_w, table)
+        word = (int(forward.re[address]), int(forward.im[address]))
+        p_re, p_im, _ = chain.product(*(np.array([value]) for value in word + code_word),
+                                      settings.fft_w)
+        words.append(word)
+        products.append((int(p_re[0]), int(p_im[0])))
+    return words, code_word, products
+
+
+def describe(case, outcome, settings, twiddle, samples):
+    lines = [f"CAP_MS {case.cap_ms}, COH_MS {case.coh_ms}, NBINS {case.nbins}, "
+             f"FFT_W {FFT_W}, SCALE_FWD {settings.scale_fwd:#05x}, SCALE_INV "
+             f"{settings.scale_inv:#05x}, SCALE_CODE {settings.scale_code:#05x}, "
+             f"bin spacing {BIN_SPACING:g} Hz"
+             + (f", seed {case.seed}." if case.seed is not None else ".")]
+    satellites = [planted for planted in case.planted if isinstance(planted, Planted)]
+    waves = [planted for planted in case.planted if isinstance(planted, SquareWave)]
+    if satellites:
+        lines.append("Planted (code phase in points at the START sample, carrier at "
+                     "that sample):")
+    for planted in satellites:
+        satellite = planted.satellite
+        lines.append(f"  slot {planted.slot}: PRN {satellite.prn}, code phase "
+                     f"{satellite.code_phase:g}, Doppler {satellite.doppler:g} Hz, rate "
+                     f"{satellite.doppler_rate:g} Hz/s, code Doppler "
+                     f"{satellite.code_doppler:.3e}, C/N0 {satellite.cn0_dbhz:g} dB-Hz, "
+                     f"first bin {planted.first_doppler:g} Hz, START {planted.start}")
+    for wave in waves:
+        lines += square_wave_notes(wave, settings, twiddle, samples)
+    lines.append("Expected (from results.hex):")
+    for planted in case.planted:
+        word0 = outcome["results"][planted.slot * chain.RESULT_WORDS]
+        lines.append(f"  slot {planted.slot}: code phase {word0 & 0x7FF}, best bin "
+                     f"{(word0 >> 24) & 7}, flags fft_ovf {word0 >> 30 & 1} coh_sat "
+                     f"{word0 >> 29 & 1} code_sat {word0 >> 28 & 1}")
+    lines.append(f"STATUS flags {outcome['status']:#06x}; nominal BIN_CYCLES "
+                 f"{chain.bin_cycles(case.coh_ms)}, CODE_CYCLES {chain.code_cycles()} "
+                 f"(without fill).")
+    return lines
+
+
+def square_wave_notes(wave, settings, twiddle, samples):
+    # the bin and component whose sum goes furthest before the inversion
+    mirror = fft.POINTS - wave.cycles
+    choices = []
+    for bin_index in (wave.cycles, mirror):
+        words, code, products = square_wave_figures(wave, settings, twiddle, samples,
+                                                    bin_index)
+        for component in (0, 1):
+            peak = sum(product[component] for product in products[:wave.inverted_from_ms])
+            choices.append((abs(peak), peak, bin_index, component, words, code, products))
+    _, peak, bin_index, component, words, code, products = max(choices)
+    clamped = 0
+    clamp_ms = None
+    for ms, product in enumerate(products):
+        total = clamped + product[component]
+        clamped = max(-32768, min(32767, total))
+        if clamp_ms is None and clamped != total:
+            clamp_ms = ms
+    if clamp_ms == len(products) - 1:
+        where = "the last pass"
+    else:
+        where = f"the middle pass of ms {clamp_ms}"
+    unclamped = sum(product[component] for product in products)
+    limit = 32767 if peak > 0 else -32768
+    name = ("re", "im")[component]
+    return [
+        "Capture: no satellite and no noise. I and Q both carry the same +-1 square "
+        f"wave of {wave.cycles} cycles per ms ({wave.cycles} kHz), +1 over the half "
+        f"cycle centred on phase 0 of sample 0 and negated from sample "
+        f"{wave.inverted_from_ms * chain.SAMPLES_PER_MS} (ms {wave.inverted_from_ms}) "
+        "on. The wave repeats every ms.",
+        f"  slot {wave.slot}: PRN {wave.prn}, carrier word 0, rate 0, STEP "
+        f"{gen_capture.step_word(wave.step):#x} (4092/2048), START 0, so each ms is "
+        f"exactly 2048 points and the wave's fundamental falls on forward bins "
+        f"{wave.cycles} and {mirror}.",
+        f"Why COH_SAT is set: at bin {bin_index} the forward word is ({words[0][0]}, "
+        f"{words[0][1]}) in ms 0, within the {settings.fft_w}-bit range because the "
+        "samples are +-1 (+-3 would overflow the unscaled forward transform). The "
+        f"CODE word of PRN {wave.prn} there is ({code[0]}, {code[1]}), one of its "
+        f"largest. Each ms adds a product with {name} {products[0][component]} (then "
+        f"{products[-1][component]} once negated), so the coherent sum would reach "
+        f"{peak} after ms {wave.inverted_from_ms - 1} and is clamped to {limit} in "
+        f"{where}, which sets COH_SAT. The negated last ms takes the clamped sum "
+        f"to {clamped} (it would be {unclamped} without the clamp), so the narrowing "
+        "into the FFT and the inverse transform stay in range and FFT_OVF and CODE_SAT "
+        "stay clear. The code phase and peaks come from the square wave, not from a "
+        "correlation peak, and are checked bit for bit only.",
+    ]
+
+
+def found_faults(case, outcome):
+    """Planted code phase (within 1 point), best bin and flags of every slot."""
+    faults = []
+    status = 0
+    for planted in case.planted:
+        word0 = outcome["results"][planted.slot * chain.RESULT_WORDS]
+        if not word0 >> 31:
+            faults.append(f"{case.name} slot {planted.slot}: result not valid")
+        if isinstance(planted, Planted):
+            phase = word0 & 0x7FF
+            planted_phase = round(planted.satellite.code_phase) % fft.POINTS
+            if chain.circular_distance(phase, planted_phase) > 1:
+                faults.append(f"{case.name} slot {planted.slot}: code phase {phase}, "
+                              f"planted {planted.satellite.code_phase:g}")
+        if (word0 >> 24) & 7 != planted.best_bin:
+            faults.append(f"{case.name} slot {planted.slot}: best bin "
+                          f"{(word0 >> 24) & 7}, planted {planted.best_bin}")
+        flags = (word0 >> 30 & 1, word0 >> 29 & 1, word0 >> 28 & 1)
+        if flags != tuple(planted.flags):
+            faults.append(f"{case.name} slot {planted.slot}: flags fft_ovf, coh_sat, "
+                          f"code_sat {flags}, expected {tuple(planted.flags)}")
+        status |= ((chain.STATUS_FFT_OVF if planted.flags[0] else 0)
+                   | (chain.STATUS_COH_SAT if planted.flags[1] else 0)
+                   | (chain.STATUS_CODE_SAT if planted.flags[2] else 0))
+    if outcome["status"] != status:
+        faults.append(f"{case.name}: STATUS flags {outcome['status']:#06x}, "
+                      f"expected {status:#06x}")
+    return faults
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASES, help="folder for the case folders")
+    args = parser.parse_args(argv)
+
+    faults = []
+    for case in CASES_LIST:
+        settings, twiddle, assist, samples, outcome = build(case)
+        notes = describe(case, outcome, settings, twiddle, samples)
+        case_files.write_case(os.path.join(args.out, case.name), case.description,
+                              settings, twiddle, assist, samples, outcome, notes)
+        case_faults = found_faults(case, outcome)
+        faults += case_faults
+        print(("PASS " if not case_faults else "FAIL ") + case.name)
+        for line in notes[-len(case.planted) - 1:]:
+            print("    " + line.strip())
+    for fault in faults:
+        print(fault)
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
