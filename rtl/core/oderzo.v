@@ -36,15 +36,43 @@ module oderzo (
   wire [3:0] scan_in_core;
   wire [3:0] scan_out_core;
 
+  // Input pads see their pins through these nets: a pad pin is inout, and the
+  // simulator refuses an input port joined straight to it.
+  wire [1:0] fe_i_pad;
+  wire [1:0] fe_q_pad;
+  wire       fe_clk_pad;
+  wire       rst_n_pad;
+  wire       capture_pad;
+  wire       sclk_pad;
+  wire       cs_n_pad;
+  wire       mosi_pad;
+  wire       core_clk_pad;
+  wire       test_mode_pad;
+  wire       scan_en_pad;
+  wire [3:0] scan_in_pad;
+
+  assign fe_i_pad = FE_I;
+  assign fe_q_pad = FE_Q;
+  assign fe_clk_pad = FE_CLK;
+  assign rst_n_pad = RST_N;
+  assign capture_pad = CAPTURE;
+  assign sclk_pad = SCLK;
+  assign cs_n_pad = CS_N;
+  assign mosi_pad = MOSI;
+  assign core_clk_pad = CORE_CLK;
+  assign test_mode_pad = TEST_MODE;
+  assign scan_en_pad = SCAN_EN;
+  assign scan_in_pad = SCAN_IN;
+
   // west edge, south to north
   (* keep *) sg13g2_IOPadIOVss u_pad_IOVSS_W0 ();
   (* keep *) sg13g2_IOPadVss u_pad_VSS_W0 ();
   (* keep *) sg13g2_IOPadVdd u_pad_VDD_W0 ();
-  sg13g2_IOPadIn u_pad_FE_I0 (.pad(FE_I[0]), .p2c(fe_i_core[0]));
-  sg13g2_IOPadIn u_pad_FE_I1 (.pad(FE_I[1]), .p2c(fe_i_core[1]));
-  sg13g2_IOPadIn u_pad_FE_CLK (.pad(FE_CLK), .p2c(fe_clk_core));
-  sg13g2_IOPadIn u_pad_FE_Q0 (.pad(FE_Q[0]), .p2c(fe_q_core[0]));
-  sg13g2_IOPadIn u_pad_FE_Q1 (.pad(FE_Q[1]), .p2c(fe_q_core[1]));
+  sg13g2_IOPadIn u_pad_FE_I0 (.pad(fe_i_pad[0]), .p2c(fe_i_core[0]));
+  sg13g2_IOPadIn u_pad_FE_I1 (.pad(fe_i_pad[1]), .p2c(fe_i_core[1]));
+  sg13g2_IOPadIn u_pad_FE_CLK (.pad(fe_clk_pad), .p2c(fe_clk_core));
+  sg13g2_IOPadIn u_pad_FE_Q0 (.pad(fe_q_pad[0]), .p2c(fe_q_core[0]));
+  sg13g2_IOPadIn u_pad_FE_Q1 (.pad(fe_q_pad[1]), .p2c(fe_q_core[1]));
   sg13g2_IOPadOut16mA u_pad_FE_EN (.pad(FE_EN), .c2p(fe_en_core));
   (* keep *) sg13g2_IOPadVss u_pad_VSS_W1 ();
   (* keep *) sg13g2_IOPadVdd u_pad_VDD_W1 ();
@@ -54,11 +82,11 @@ module oderzo (
   (* keep *) sg13g2_IOPadIOVdd u_pad_IOVDD_E0 ();
   (* keep *) sg13g2_IOPadVdd u_pad_VDD_E0 ();
   (* keep *) sg13g2_IOPadVss u_pad_VSS_E0 ();
-  sg13g2_IOPadIn u_pad_RST_N (.pad(RST_N), .p2c(rst_n_core));
-  sg13g2_IOPadIn u_pad_CAPTURE (.pad(CAPTURE), .p2c(capture_core));
-  sg13g2_IOPadIn u_pad_SCLK (.pad(SCLK), .p2c(sclk_core));
-  sg13g2_IOPadIn u_pad_CS_N (.pad(CS_N), .p2c(cs_n_core));
-  sg13g2_IOPadIn u_pad_MOSI (.pad(MOSI), .p2c(mosi_core));
+  sg13g2_IOPadIn u_pad_RST_N (.pad(rst_n_pad), .p2c(rst_n_core));
+  sg13g2_IOPadIn u_pad_CAPTURE (.pad(capture_pad), .p2c(capture_core));
+  sg13g2_IOPadIn u_pad_SCLK (.pad(sclk_pad), .p2c(sclk_core));
+  sg13g2_IOPadIn u_pad_CS_N (.pad(cs_n_pad), .p2c(cs_n_core));
+  sg13g2_IOPadIn u_pad_MOSI (.pad(mosi_pad), .p2c(mosi_core));
   sg13g2_IOPadOut16mA u_pad_MISO (.pad(MISO), .c2p(miso_core));
   sg13g2_IOPadOut16mA u_pad_IRQ_N (.pad(IRQ_N), .c2p(irq_n_core));
   (* keep *) sg13g2_IOPadIOVss u_pad_IOVSS_E0 ();
@@ -66,16 +94,16 @@ module oderzo (
 
   // south edge, west to east
   (* keep *) sg13g2_IOPadVss u_pad_VSS_S0 ();
-  sg13g2_IOPadIn u_pad_SCAN_IN0 (.pad(SCAN_IN[0]), .p2c(scan_in_core[0]));
-  sg13g2_IOPadIn u_pad_SCAN_IN1 (.pad(SCAN_IN[1]), .p2c(scan_in_core[1]));
+  sg13g2_IOPadIn u_pad_SCAN_IN0 (.pad(scan_in_pad[0]), .p2c(scan_in_core[0]));
+  sg13g2_IOPadIn u_pad_SCAN_IN1 (.pad(scan_in_pad[1]), .p2c(scan_in_core[1]));
   (* keep *) sg13g2_IOPadIOVdd u_pad_IOVDD_S0 ();
-  sg13g2_IOPadIn u_pad_TEST_MODE (.pad(TEST_MODE), .p2c(test_mode_core));
-  sg13g2_IOPadIn u_pad_CORE_CLK (.pad(CORE_CLK), .p2c(core_clk_core));
+  sg13g2_IOPadIn u_pad_TEST_MODE (.pad(test_mode_pad), .p2c(test_mode_core));
+  sg13g2_IOPadIn u_pad_CORE_CLK (.pad(core_clk_pad), .p2c(core_clk_core));
   (* keep *) sg13g2_IOPadVdd u_pad_VDD_S0 ();
-  sg13g2_IOPadIn u_pad_SCAN_EN (.pad(SCAN_EN), .p2c(scan_en_core));
+  sg13g2_IOPadIn u_pad_SCAN_EN (.pad(scan_en_pad), .p2c(scan_en_core));
   (* keep *) sg13g2_IOPadIOVss u_pad_IOVSS_S0 ();
-  sg13g2_IOPadIn u_pad_SCAN_IN2 (.pad(SCAN_IN[2]), .p2c(scan_in_core[2]));
-  sg13g2_IOPadIn u_pad_SCAN_IN3 (.pad(SCAN_IN[3]), .p2c(scan_in_core[3]));
+  sg13g2_IOPadIn u_pad_SCAN_IN2 (.pad(scan_in_pad[2]), .p2c(scan_in_core[2]));
+  sg13g2_IOPadIn u_pad_SCAN_IN3 (.pad(scan_in_pad[3]), .p2c(scan_in_core[3]));
   (* keep *) sg13g2_IOPadVss u_pad_VSS_S1 ();
 
   // north edge, west to east
