@@ -3,7 +3,7 @@
 TOP = fft_engine
 RTL_FILES = $(sort $(wildcard rtl/fft_engine/*.v)) \
             rtl/lib/sram_512x32.v rtl/lib/sram_256x32.v rtl/lib/clock_gate.v
-RTL_PARAMS = FFT_W=14
+RTL_PARAMS = FFT_W=13
 SYNTH_BLACKBOXES =
 
 SDC_FUNC = constraints/fft_engine.func.sdc
@@ -34,3 +34,24 @@ PIN_SIDES = ld_*:W rd_*:S fo_*:S fft_*:S tw_*:S scan_*:S clk:S rst_n:S test_mode
 MIN_ROUTING_LAYER = Metal1
 MAX_ROUTING_LAYER = Metal5
 PLACE_DENSITY = 0.62
+
+# clock tree: clusters within the fanout limit of 8, root buffers every 160 um
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 160
+CTS_MAX_SKEW = 0.15
+
+# SRAM clock pins on the register tree, this much ahead of their pin
+# registers at the slow corner: the SRAMs' hold time (0.84 ns) is met by the
+# clock instead of hold buffers on every input
+SRAM_CLOCK_ADVANCE = 0.7
+
+# repair aims; hold into the SRAMs needs the 0.1 ns
+SETUP_SLACK_MARGIN = 0.05
+HOLD_SLACK_MARGIN = 0.1
+
+# global route room: Metal2 and Metal3 carry the pin access, so they keep the
+# most; antenna repair keeps 10% below the rule's ratios
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_MARGIN = 10
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

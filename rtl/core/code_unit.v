@@ -3,7 +3,7 @@
 // The FFT's last stage then streams the spectrum back; each bin pair is conjugated,
 // scaled to 8+8 bits and written to CODE0/CODE1, which the product unit reads.
 module code_unit #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input                    clk,
   input                    rst_n,

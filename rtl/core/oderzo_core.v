@@ -2,7 +2,7 @@
 // SPI slave and register file, the sequencer, reset synchronizers and the
 // test clock multiplexers.
 module oderzo_core #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input        core_clk,
   input        fe_clk,

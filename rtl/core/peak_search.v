@@ -6,7 +6,7 @@
 // peak is entry 0 and the second peak is the first entry more than two points
 // away from it, circularly.
 module peak_search #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input                    clk,
   input                    rst_n,

@@ -5,7 +5,7 @@
 // stream), CODE read, COH read, complex product, COH sum, then a COH write or a
 // load back into the FFT banks through ld_.
 module product_unit #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input                    clk,
   input                    rst_n,

@@ -4,7 +4,7 @@
 // The carrier NCO (phase, frequency and rate) wipes every sample of a point with the
 // point's phase, and the one or two wiped samples are summed into the point.
 module resampler #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input                    clk,
   input                    rst_n,

@@ -4,7 +4,7 @@
 // satellite also sets the valid bit. Powers are stored at their full width of
 // 2*FFT_W bits and read with zeros above.
 module result_file #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input             clk,
   input             rst_n,

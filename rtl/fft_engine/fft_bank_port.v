@@ -4,7 +4,7 @@
 // control pins are cleared synchronously by reset and by the engine clear,
 // and no pin register has an asynchronous reset.
 module fft_bank_port #(
-  parameter FFT_W = 14,
+  parameter FFT_W = 13,
   parameter BANK = 0
 ) (
   input                clk,

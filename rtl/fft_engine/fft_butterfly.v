@@ -4,7 +4,7 @@
 // the inverse (DIT) multiplies B and forms A + t and A - t. Every sum keeps its
 // full width until the saturation at the end, so no wrap can occur earlier.
 module fft_butterfly #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input                     clk,
   input                     rst_n,

@@ -5,7 +5,7 @@
 // stage out on fo_. The load, read and twiddle ports reach the memories only
 // while no transform runs.
 module fft_engine #(
-  parameter FFT_W = 14
+  parameter FFT_W = 13
 ) (
   input                    clk,
   input                    rst_n,

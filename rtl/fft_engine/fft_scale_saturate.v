@@ -1,5 +1,5 @@
 module fft_scale_saturate #(
-  parameter FFT_W = 14,
+  parameter FFT_W = 13,
   parameter IN_W = 18
 ) (
   input  [IN_W-1:0]  value,
