@@ -317,17 +317,17 @@ Fields
    * - SCALE_FWD
      - 10:0
      - stage bits
-     - 0x003
+     - 0x000
      - bit ``s`` halves the results of stage ``s``
    * - SCALE_INV
      - 10:0
      - stage bits
-     - 0x7FF
+     - 0x7E0
      - as above
    * - SCALE_CODE
      - 10:0
      - stage bits
-     - 0x01F
+     - 0x007
      - as above
    * - FE_CTRL
      - 0

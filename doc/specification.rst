@@ -130,11 +130,23 @@ Scaling with FFT_W. Resampled points use at most 6 bits and are placed
 sign-extended in ``FFT_W`` bits. The code unit's samples are
 ``+-2^(FFT_W-6)``. The code spectrum is stored as ``rsh(X, FFT_W-8)``
 saturated to 8 bits, the product of an FFT word and a CODE word is stored as
-``rsh(p, FFT_W-6)`` saturated to 16 bits, and a coherent sum goes back into
+``rsh(p, FFT_W-8)`` saturated to 16 bits, and a coherent sum goes back into
 the FFT as ``rsh(v, 16-FFT_W)`` saturated to ``FFT_W`` bits. The per-stage
 halving of each transform is set by SCALE_FWD, SCALE_INV and SCALE_CODE. So
 the host sees the same result words at every ``FFT_W``, with more or less
-rounding noise.
+rounding noise, as long as nothing saturates. The chip is built with
+``FFT_W = 13`` (see the project's cell count record), and the reset values of
+the scale settings suit that width: SCALE_FWD 0x000, SCALE_INV 0x7E0 and
+SCALE_CODE 0x007. With them the reference model finds a satellite of 40 to
+58 dB-Hz at 1 and 4 ms, within one point, with no flag set. The forward
+transform peaks at about a third of its range, and the inverse at about 0.6 of
+its range at 55 dB-Hz over 4 ms (SCALE_INV 0x780 overflows there at this
+width). The code transform needs at least three halvings for every PRN, and
+with 0x007 its largest stage value is 2,815 of 4,095 (PRN 6). The inverse
+transform's halvings belong on its last stages, because early ones turn the
+rounding bias into a spur at point 0. The product of a single bin can saturate
+only after FFT_OVF and CODE_SAT, so in practice COH_SAT comes from the coherent
+sum.
 
 FFT engine
 ----------
@@ -226,7 +238,9 @@ A complex multiply by a twiddle is rounded as
 
 If the stage's scale bit is set, every result is halved with ``rsh(., 1)``.
 Results are saturated to ``FFT_W`` bits and written back, the first to the low
-address. A saturation sets the sticky overflow flag (STATUS.FFT_OVF).
+address. The distance from a butterfly's reads to its writes is exactly 8
+cycles, not at most 8, because the butterfly order changes rows every 8
+butterflies. A shorter pipeline would have to be padded. A saturation sets the sticky overflow flag (STATUS.FFT_OVF).
 
 Stream mode
 ~~~~~~~~~~~
@@ -308,7 +322,11 @@ code Doppler, and wipes off the carrier. Its position NCO starts each bin at
 ``START << 24`` and adds STEP (format 1.24, from 1.0 to just under 2.0) for
 each point, continuing across the bin's milliseconds. Point ``p`` is the sum of
 the wiped samples ``floor(pos_p)`` to ``floor(pos_{p+1}) - 1``, which is one or
-two samples. Sample indices wrap at 16,384.
+two samples. Sample indices wrap at 16,384. A search must stay inside the
+captured samples: ``START + COH_MS x 2048 x STEP`` must not exceed
+``CAP_MS x 4092``. Beyond that the resampler reads words that the capture did
+not write, and the result is undefined. With COH_MS equal to CAP_MS this means
+a START of 0.
 
 The carrier NCO starts each bin with phase 0 and frequency ``F0 + b x DF`` for
 bin ``b`` (cycles per point times 2^32). Each point adds the frequency to the
@@ -372,7 +390,7 @@ Product unit
 ~~~~~~~~~~~~
 
 For an FFT word X and the CODE word C of the same bin, the product is
-``P = sat16(rsh(X C, FFT_W - 6))`` per component. COH holds saturating 16-bit
+``P = sat16(rsh(X C, FFT_W - 8))`` per component. COH holds saturating 16-bit
 sums. A bin of N coherent milliseconds runs as follows.
 
 .. list-table::
@@ -396,11 +414,14 @@ sums. A bin of N coherent milliseconds runs as follows.
      - written back
      - FFT word = P, two bins per cycle
 
-In the last pass each cycle reads two FFT words and writes back two others
-read a fixed number of cycles earlier. The pass visits the word pairs in an
-order in which bit 10 of the address changes every as many pairs as that
-distance, so reads and writes never share a bank. The reference model checks
-that order.
+In the last pass each cycle reads two FFT words and writes back the two read
+``Lp`` cycles earlier. The pass visits the word pairs in the order of the
+forward stream, in which bit 10 of the address changes every 8 pairs, and
+``Lp`` is 8, so reads and writes never share a bank. The middle pass visits
+words ``2j`` and ``2j+1`` in natural order of ``j``, so it alternates between
+COH0 and COH1, and writes each sum an odd number of cycles after its read. The
+reference model checks both orders. When the last pass narrows a sum into the
+FFT banks and clamps it, COH_SAT is set as well.
 
 Peak and noise search
 ~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +434,8 @@ powers the earlier one stays ahead, and the seventh entry falls off. The
 peak is the first entry. The second peak is the first entry whose circular
 distance from the peak is more than 2 points, which always exists, since at
 most five points lie within 2 of the peak. Noise is the sum of all 2048 powers
-shifted right by 11. A bin replaces the satellite's kept result only if its
+shifted right by 11. A power needs ``2 FFT_W`` bits and the sum
+``2 FFT_W + 11`` bits, so every result word fits 32 bits up to ``FFT_W = 16``. A bin replaces the satellite's kept result only if its
 peak power is strictly greater, and bin 0 is always kept.
 
 Sequencer and cycle budget
@@ -541,6 +563,73 @@ is an sg13g2_slgcp_1 behind a wrapper, with its test enable on SCAN_EN. In the
 ``shift`` mode's constraints SCAN_EN has no constant, so that the capture cycle
 after a shift, in which the ``fe_clk`` and ``sclk`` registers pass data to
 ``core_clk`` registers on one clock, is timed for setup and hold at 40 ns.
+
+Partition interface
+-------------------
+
+``fft_engine`` is hardened on its own and used at the chip as a macro. Its ports
+are grouped by prefix: ``ld_`` (two words written per cycle), ``rd_`` (two words
+read per cycle), ``fo_`` (the last stage's stream), ``tw_`` (the host's twiddle
+window), ``fft_`` (control and status), ``scan_`` and the clock, reset, test mode
+and scan enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Timing, in cycles from the cycle a request is presented
+   * - ``fft_start``
+     - ``fft_busy`` rises in the next cycle; the first bank read is 3 cycles
+       after the start, and the last write 11,280 cycles after the first read
+   * - ``fft_done``
+     - one cycle after the last write (after the last ``fo_`` word in stream
+       mode), in the cycle that ``fft_busy`` falls
+   * - ``ld_``
+     - the word is written at the end of the second cycle after it is
+       presented; a read presented in the next cycle already sees it
+   * - ``rd_``
+     - data and ``rd_valid`` are presented 4 cycles after the request
+   * - ``tw_``
+     - read data 3 cycles after the request; a write lands at the end of the
+       next cycle
+   * - ``fo_``
+     - one pair per cycle, from the registers that would otherwise feed the
+       write-back
+
+The two lanes of ``ld_`` and of ``rd_`` must address different banks in one
+cycle, and ``ld_`` and ``rd_`` together must address four different banks. The
+load, read and twiddle ports are used only while ``fft_busy`` is low. The RTL
+asserts each of these rules.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's budgets are the project's own, derived from the chip. An input
+is launched by a top register (clock to output about 0.5 ns at the slow
+corner), passes the core's source multiplexer of the load and read ports or the
+register file's decode (0.6 ns) and up to 1.2 mm of buffered route (1.2 ns).
+With 5% derate and 0.5 ns kept for the top's repair that is 3.0 ns, which
+leaves the partition 6.5 ns, less uncertainty, to its input registers. An output
+is captured by a top register behind at most one multiplexer level (0.5 ns),
+the same route (1.2 ns) and its setup (0.2 ns), plus derate and repair room,
+which is again 3.0 ns. The fastest top launch at the fast corner gives 0.2 ns
+for hold on inputs, and outputs need only the top register's hold, 0 ns. The
+budgets count from the mean clock arrival at the partition's registers, every
+input is driven by an sg13g2_buf_4 and every output carries 20 fF.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The four banks form a 2 x 2 block. BANK0 and BANK2 sit at the north in R0 and
+BANK1 and BANK3 at the south in MX, so that every pin edge faces one central
+channel, which holds the bank output registers, the crossbar and the
+butterfly. TWID sits at the east end of the channel with its pins down, next to
+the octant unit. A gap between the two south banks carries the ``rd_``, ``fo_``,
+``fft_``, ``tw_`` and scan pins, and the clock and reset, because no signal can
+cross a bank on Metal1 to Metal5. The ``ld_`` pins are on the west edge beside
+the channel. The partition has its own grid of Metal1 rails, Metal5 straps over
+each SRAM reaching its Metal4 supply pins, and TopMetal1 straps, which are also
+its supply pins.
 
 Engineering change provision
 ----------------------------

@@ -17,7 +17,7 @@ STATUS_COH_SAT = 1 << 11
 STATUS_CODE_SAT = 1 << 12
 
 RESET_SCALE_FWD = 0x000
-RESET_SCALE_INV = 0x780
+RESET_SCALE_INV = 0x7E0
 RESET_SCALE_CODE = 0x007
 
 RESAMPLE_CYCLES = fft.BUTTERFLIES
@@ -330,7 +330,7 @@ def run_bin(points_re, points_im, n_ms, code, settings, table):
 class Settings:
     """Register values latched at START, plus the FFT_W parameter."""
 
-    def __init__(self, config, scale_fwd, scale_inv, scale_code, fft_w=14):
+    def __init__(self, config, scale_fwd, scale_inv, scale_code, fft_w=13):
         fft.check_width(fft_w)
         self.config = config
         self.cap_ms = (config & 3) + 1

@@ -77,16 +77,16 @@ def make_samples(satellites, cap_ms, start=0, noise_sigma=1.0, threshold=1.0, se
     return nibbles.tolist()
 
 
-def square_wave(count, cycles, inverted_from=None):
-    """I and Q both carry a +-1 square wave of `cycles` per ms, as nibbles.
+def square_wave(count, cycles, inverted_from=None, period=chain.SAMPLES_PER_MS):
+    """I and Q both carry a +-1 square wave of `cycles` per `period` samples, as nibbles.
 
     The wave is +1 over the half cycle centred on phase 0, so it is the sign
     of a cosine. From sample `inverted_from` on it is negated.
     """
     samples = []
     for sample in range(count):
-        phase = (cycles * sample + chain.SAMPLES_PER_MS // 4) % chain.SAMPLES_PER_MS
-        negative = phase >= chain.SAMPLES_PER_MS // 2
+        phase = (cycles * sample + period // 4) % period
+        negative = phase >= period // 2
         if inverted_from is not None and sample >= inverted_from:
             negative = not negative
         value = 2 if negative else 0

@@ -12,7 +12,7 @@ import chain
 import fft
 import gen_capture
 
-FFT_W = 14
+FFT_W = 13
 SCALE_FWD = chain.RESET_SCALE_FWD
 SCALE_INV = chain.RESET_SCALE_INV
 SCALE_CODE = chain.RESET_SCALE_CODE
@@ -45,13 +45,14 @@ class Planted:
 class SquareWave:
     """A square-wave capture (no satellite) and the slot that searches it for a PRN.
 
-    I and Q carry the same +-1 wave of `cycles` per ms, negated from
-    millisecond `inverted_from_ms` on. The slot's carrier word is zero and its
-    STEP nominal, so every millisecond gives exactly 2048 points and the wave
-    lands on forward bin `cycles` and its mirror.
+    The slot's carrier word is zero and its STEP is `step`, a whole number of
+    samples per point, so every coherent millisecond of 2048 points reads the
+    same `period` samples of the wave. I and Q carry the same +-1 wave of
+    `cycles` per period, negated from millisecond `inverted_from_ms` on, so
+    the wave lands on forward bin `cycles` and its mirror.
     """
 
-    def __init__(self, slot, prn, cycles, inverted_from_ms, flags):
+    def __init__(self, slot, prn, cycles, inverted_from_ms, flags, step=1.0):
         self.slot = slot
         self.prn = prn
         self.cycles = cycles
@@ -59,19 +60,20 @@ class SquareWave:
         self.best_bin = 0
         self.first_doppler = 0.0
         self.doppler_rate = 0.0
-        self.step = gen_capture.NOMINAL_STEP
+        self.step = step
+        self.period = fft.POINTS * int(step)
         self.start = 0
         self.flags = flags
 
     def samples(self, cap_ms):
         count = chain.capture_words(cap_ms) * 8
         return gen_capture.square_wave(count, self.cycles,
-                                       self.inverted_from_ms * chain.SAMPLES_PER_MS)
+                                       self.inverted_from_ms * self.period, self.period)
 
 
 class Case:
     def __init__(self, name, description, cap_ms, coh_ms, nbins, planted, seed,
-                 scale_code=SCALE_CODE, start=0):
+                 scale_code=SCALE_CODE, start=0, scale_inv=SCALE_INV):
         self.name = name
         self.description = description
         self.cap_ms = cap_ms
@@ -80,6 +82,7 @@ class Case:
         self.planted = planted
         self.seed = seed
         self.scale_code = scale_code
+        self.scale_inv = scale_inv
         self.start = start
 
 
@@ -116,17 +119,19 @@ CASES_LIST = [
                   best_bin=1)],
          seed=105),
     Case("saturation",
-         "Saturation flags: a 60 dB-Hz satellite overflows its inverse transform, "
-         "SCALE_CODE 0x003 saturates the CODE store of PRN 25 and overflows the code "
-         "transform of PRN 7.",
-         4, 4, 1,
+         "Saturation flags over one 1 ms bin: with SCALE_INV 0x780 a 60 dB-Hz "
+         "satellite overflows its inverse transform, SCALE_CODE 0x005 saturates the CODE store of PRN 25 and "
+         "overflows the code transform of PRN 7. The capture is 4 ms long and the "
+         "bin takes its first ms.",
+         4, 1, 1,
          [Planted(0, Sat(20, 640.0, -1200.0, 60.0), flags=(1, 0, 0)),
           Planted(1, Sat(25, 1111.0, 2900.0, 47.0), flags=(0, 0, 1)),
           Planted(2, Sat(7, 200.0, 300.0, 45.0), flags=(1, 0, 0))],
-         seed=106, scale_code=0x003),
+         seed=106, scale_code=0x005, scale_inv=0x780),
     Case("coh_sat",
-         "COH_SAT alone: a 123 kHz square wave on I and Q, negated in the last ms, "
-         "searched for PRN 24 over one 4 ms bin.",
+         "COH_SAT alone: a square wave of 123 cycles per 2048 samples on I and Q, "
+         "negated in the last ms, searched for PRN 24 over one 4 ms bin at a STEP of "
+         "one sample per point.",
          4, 4, 1,
          [SquareWave(0, 24, 123, 3, flags=(0, 1, 0))],
          seed=None),
@@ -135,7 +140,7 @@ CASES_LIST = [
 
 def build(case):
     settings = chain.Settings(chain.make_config(case.cap_ms, case.coh_ms, case.nbins),
-                              SCALE_FWD, SCALE_INV, case.scale_code, FFT_W)
+                              SCALE_FWD, case.scale_inv, case.scale_code, FFT_W)
     twiddle = [fft.twiddle_word(*entry) for entry in fft.twiddle_table()]
     assist = [0] * (chain.SATELLITES * chain.ASSIST_WORDS)
     for planted in case.planted:
@@ -198,6 +203,8 @@ def describe(case, outcome, settings, twiddle, samples):
                      f"first bin {planted.first_doppler:g} Hz, START {planted.start}")
     for wave in waves:
         lines += square_wave_notes(wave, settings, twiddle, samples)
+    if any(any(planted.flags) for planted in satellites):
+        lines += flag_sources(satellites, settings, twiddle, samples)
     lines.append("Expected (from results.hex):")
     for planted in case.planted:
         word0 = outcome["results"][planted.slot * chain.RESULT_WORDS]
@@ -207,6 +214,45 @@ def describe(case, outcome, settings, twiddle, samples):
     lines.append(f"STATUS flags {outcome['status']:#06x}; nominal BIN_CYCLES "
                  f"{chain.bin_cycles(case.coh_ms)}, CODE_CYCLES {chain.code_cycles()} "
                  f"(without fill).")
+    return lines
+
+
+def flag_sources(satellites, settings, twiddle, samples):
+    """Where each slot's flags come from: its code transform or its bins."""
+    table = [fft.twiddle_from_word(word) for word in twiddle]
+    written = chain.capture_words(settings.cap_ms) * 8
+    limit = (1 << (settings.fft_w - 1)) - 1
+    lines = ["Flag sources (code transform, then the bins; largest magnitude of any "
+             f"inverse stage against the {settings.fft_w}-bit limit {limit}):"]
+    for planted in satellites:
+        code, code_ovf, code_sat = chain.code_transform(planted.prn, settings.scale_code,
+                                                        settings.fft_w, table)
+        flags = chain.Flags()
+        largest = 0
+        assist = chain.Assistance(gen_capture.assist_words(
+            planted.prn, planted.step, planted.first_doppler, BIN_SPACING,
+            planted.doppler_rate, planted.start))
+        for bin_index in range(settings.nbins):
+            points_re, points_im = chain.resample(samples, written, settings.coh_ms,
+                                                  assist.step, assist.start,
+                                                  assist.bin_frequency(bin_index),
+                                                  assist.rate)
+            stages = []
+            original = fft.transform
+
+            def traced(re, im, inverse, scale, fft_w, tables, stream=False, trace=None):
+                return original(re, im, inverse, scale, fft_w, tables, stream,
+                                stages if inverse else trace)
+            fft.transform = traced
+            try:
+                flags.merge(chain.run_bin(points_re, points_im, settings.coh_ms, code,
+                                          settings, table)[1])
+            finally:
+                fft.transform = original
+            largest = max(largest, max(stages))
+        lines.append(f"  slot {planted.slot}: code transform FFT_OVF {int(code_ovf)} "
+                     f"CODE_SAT {int(code_sat)}; bins FFT_OVF {int(flags.fft_ovf)} COH_SAT "
+                     f"{int(flags.coh_sat)}, inverse largest {largest}")
     return lines
 
 
@@ -237,17 +283,18 @@ def square_wave_notes(wave, settings, twiddle, samples):
     name = ("re", "im")[component]
     return [
         "Capture: no satellite and no noise. I and Q both carry the same +-1 square "
-        f"wave of {wave.cycles} cycles per ms ({wave.cycles} kHz), +1 over the half "
+        f"wave of {wave.cycles} cycles per {wave.period} samples, +1 over the half "
         f"cycle centred on phase 0 of sample 0 and negated from sample "
-        f"{wave.inverted_from_ms * chain.SAMPLES_PER_MS} (ms {wave.inverted_from_ms}) "
-        "on. The wave repeats every ms.",
+        f"{wave.inverted_from_ms * wave.period} (ms {wave.inverted_from_ms}) on.",
         f"  slot {wave.slot}: PRN {wave.prn}, carrier word 0, rate 0, STEP "
-        f"{gen_capture.step_word(wave.step):#x} (4092/2048), START 0, so each ms is "
-        f"exactly 2048 points and the wave's fundamental falls on forward bins "
+        f"{gen_capture.step_word(wave.step):#x} (one sample per point), START 0, so "
+        f"each ms of 2048 points reads the next {wave.period} samples, the wave "
+        "repeats every ms and its fundamental falls on forward bins "
         f"{wave.cycles} and {mirror}.",
         f"Why COH_SAT is set: at bin {bin_index} the forward word is ({words[0][0]}, "
-        f"{words[0][1]}) in ms 0, within the {settings.fft_w}-bit range because the "
-        "samples are +-1 (+-3 would overflow the unscaled forward transform). The "
+        f"{words[0][1]}) in ms 0, within the {settings.fft_w}-bit range because each "
+        "point holds one sample (at the nominal STEP of two samples per point the "
+        "unscaled forward transform would overflow). The "
         f"CODE word of PRN {wave.prn} there is ({code[0]}, {code[1]}), one of its "
         f"largest. Each ms adds a product with {name} {products[0][component]} (then "
         f"{products[-1][component]} once negated), so the coherent sum would reach "

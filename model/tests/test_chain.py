@@ -44,10 +44,11 @@ class CodeTest(unittest.TestCase):
             self.assertLessEqual(values, {-65, -1, 63})
 
     def test_code_points(self):
-        points = chain.code_points(1, 14)
+        points = chain.code_points(1, 13)
         self.assertEqual(len(points), 2048)
-        self.assertEqual(set(points), {256, -256})
-        self.assertEqual(points[0], -256)
+        self.assertEqual(set(points), {128, -128})
+        self.assertEqual(points[0], -128)
+        self.assertEqual(set(chain.code_points(1, 16)), {1024, -1024})
 
 
 class CaptureTest(unittest.TestCase):
@@ -99,43 +100,61 @@ class ResamplerTest(unittest.TestCase):
 class ProductTest(unittest.TestCase):
     def test_shift_is_fft_w_minus_eight(self):
         # 100000 / 2^(FFT_W - 8), rounded half up
-        for fft_w, expected in ((12, 6250), (14, 1563), (16, 391)):
+        for fft_w, expected in ((12, 6250), (13, 3125), (14, 1563), (16, 391)):
             p_re, p_im, saturated = chain.product(np.array([1000]), np.array([0]),
                                                   np.array([100]), np.array([0]), fft_w)
             self.assertEqual((p_re[0], p_im[0], saturated), (expected, 0, False), fft_w)
         p_re, p_im, _ = chain.product(np.array([0]), np.array([1000]),
-                                      np.array([0]), np.array([100]), 14)
-        self.assertEqual(p_re[0], -1562)
+                                      np.array([0]), np.array([100]), 13)
+        self.assertEqual(p_re[0], -3125)
 
     def test_only_the_corner_saturates_one_product(self):
-        p_re, p_im, saturated = chain.product(np.array([8191]), np.array([8191]),
-                                              np.array([127]), np.array([127]), 14)
-        self.assertEqual((p_re[0], p_im[0], saturated), (0, 32508, False))
-        p_re, p_im, saturated = chain.product(np.array([-8192]), np.array([-8192]),
-                                              np.array([-128]), np.array([-128]), 14)
+        p_re, p_im, saturated = chain.product(np.array([4095]), np.array([4095]),
+                                              np.array([127]), np.array([127]), 13)
+        self.assertEqual((p_re[0], p_im[0], saturated), (0, 32504, False))
+        p_re, p_im, saturated = chain.product(np.array([-4096]), np.array([-4096]),
+                                              np.array([-128]), np.array([-128]), 13)
         self.assertEqual((p_re[0], p_im[0], saturated), (0, 32767, True))
 
     def test_narrowing_into_the_fft_rounds_and_clamps(self):
-        values, saturated = chain.to_fft(np.array([32767, -32768, 32765]), 14)
-        self.assertEqual(list(values), [8191, -8192, 8191])
+        values, saturated = chain.to_fft(np.array([32767, -32768, 32763]), 13)
+        self.assertEqual(list(values), [4095, -4096, 4095])
         self.assertTrue(saturated)
-        values, saturated = chain.to_fft(np.array([32765, -32768]), 14)
+        values, saturated = chain.to_fft(np.array([32763, -32768]), 13)
         self.assertFalse(saturated)
+        values, saturated = chain.to_fft(np.array([32765, -32768]), 14)
+        self.assertEqual((list(values), saturated), ([8191, -8192], False))
 
 
 class ResetScaleTest(unittest.TestCase):
     def test_reset_values(self):
         self.assertEqual((chain.RESET_SCALE_FWD, chain.RESET_SCALE_INV,
-                          chain.RESET_SCALE_CODE), (0x000, 0x780, 0x007))
+                          chain.RESET_SCALE_CODE), (0x000, 0x7E0, 0x007))
 
     def test_cases_run_at_the_reset_scales(self):
         for case in make_cases.CASES_LIST:
             folder = os.path.join(make_cases.CASES, case.name)
             settings = case_files.read_case(folder)["settings"]
-            self.assertEqual((settings.scale_fwd, settings.scale_inv), (0x000, 0x780),
+            self.assertEqual(settings.fft_w, 13, case.name)
+            expected_inv = 0x780 if case.name == "saturation" else 0x7E0
+            self.assertEqual((settings.scale_fwd, settings.scale_inv), (0x000, expected_inv),
                              case.name)
-            expected_code = 0x003 if case.name == "saturation" else 0x007
+            expected_code = 0x005 if case.name == "saturation" else 0x007
             self.assertEqual(settings.scale_code, expected_code, case.name)
+
+    # Three halvings keep every PRN's code transform and CODE store in range at
+    # the chip's width. Two (0x005) overflow or saturate all but PRN 20.
+    def test_reset_code_scale_suits_every_prn(self):
+        table = fft.twiddle_table()
+        for prn in range(1, 33):
+            code, overflow, saturated = chain.code_transform(prn, 0x007, 13, table)
+            self.assertEqual((overflow, saturated), (False, False), prn)
+            self.assertGreater(max(abs(value) for lane in code for entry in lane
+                                   for value in entry), 40, prn)
+        flags = {prn: chain.code_transform(prn, 0x005, 13, table)[1:]
+                 for prn in (7, 20, 25)}
+        self.assertEqual(flags, {7: (True, False), 20: (False, False),
+                                 25: (False, True)})
 
 
 class SearchTest(unittest.TestCase):
@@ -221,7 +240,7 @@ class CaseTest(unittest.TestCase):
                 self.assertIn("1 passed, 1 failed", output.getvalue())
 
     def test_refused_when_coherent_exceeds_capture(self):
-        settings = chain.Settings(chain.make_config(2, 3, 1), 0, 0x780, 7)
+        settings = chain.Settings(chain.make_config(2, 3, 1), 0, 0x7E0, 7)
         self.assertTrue(chain.run_search(settings, [0] * 256, [0] * 48, [])["start_refused"])
 
 

@@ -89,23 +89,23 @@ class ArithmeticTest(unittest.TestCase):
     def test_overflow_flag(self):
         re = np.full(fft.POINTS, 100, dtype=np.int64)
         im = np.zeros(fft.POINTS, dtype=np.int64)
-        self.assertTrue(fft.transform(re, im, False, 0, 14, TABLE).overflow)
-        self.assertFalse(fft.transform(re, im, False, 0x7FF, 14, TABLE).overflow)
-        result = fft.transform(re, im, False, 0x7FF, 14, TABLE)
+        self.assertTrue(fft.transform(re, im, False, 0, 13, TABLE).overflow)
+        self.assertFalse(fft.transform(re, im, False, 0x7FF, 13, TABLE).overflow)
+        result = fft.transform(re, im, False, 0x7FF, 13, TABLE)
         self.assertEqual(result.re[0], 100)
 
     def test_saturation_clamps_to_width(self):
-        re = np.full(fft.POINTS, 8191, dtype=np.int64)
-        im = np.full(fft.POINTS, -8192, dtype=np.int64)
-        result = fft.transform(re, im, False, 0, 14, TABLE)
-        self.assertEqual(result.re[0], 8191)
-        self.assertEqual(result.im[0], -8192)
+        re = np.full(fft.POINTS, 4095, dtype=np.int64)
+        im = np.full(fft.POINTS, -4096, dtype=np.int64)
+        result = fft.transform(re, im, False, 0, 13, TABLE)
+        self.assertEqual(result.re[0], 4095)
+        self.assertEqual(result.im[0], -4096)
 
     def test_stream_carries_the_last_stage(self):
         re, im = random_points(4, 40)
         for inverse in (False, True):
-            written = fft.transform(re, im, inverse, 0x003, 14, TABLE)
-            streamed = fft.transform(re, im, inverse, 0x003, 14, TABLE, stream=True)
+            written = fft.transform(re, im, inverse, 0x003, 13, TABLE)
+            streamed = fft.transform(re, im, inverse, 0x003, 13, TABLE, stream=True)
             self.assertEqual(len(streamed.stream), fft.BUTTERFLIES)
             for index, lane0, lane1 in streamed.stream:
                 low, high = (index, index + 1024) if inverse else (2 * index, 2 * index + 1)
@@ -118,6 +118,8 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(fft.rsh(5, 0), 5)
         self.assertEqual(fft.saturate(9000, 14), 8191)
         self.assertEqual(fft.saturate(-9000, 14), -8192)
+        self.assertEqual(fft.saturate(5000, 13), 4095)
+        self.assertEqual(fft.saturate(-5000, 13), -4096)
         self.assertEqual(fft.cmul(16384, 0, 11585, 11585), (11585, 11585))
 
 

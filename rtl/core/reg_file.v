@@ -128,7 +128,7 @@ module reg_file (
       coh_ms_m1 <= 2'd3;
       nbins_m1 <= 3'd4;
       scale_fwd <= 11'h000;
-      scale_inv <= 11'h780;
+      scale_inv <= 11'h7E0;
       scale_code <= 11'h007;
       fe_en <= 1'b0;
     end else if (reg_wr) begin
