@@ -11,6 +11,9 @@ SYNTH_VERSION = $(SYNTH) --version
 PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_splash -no_init -threads $(THREADS)
 PNR_VERSION = $(PNR) --version
+# the detailed router runs with more threads than the other steps
+ROUTE_THREADS ?= 8
+PNR_ROUTE_RUN = $(PNR) -exit -no_splash -no_init -threads $(ROUTE_THREADS)
 
 # pictures and DEF reading in the open tool, without a display
 VIEW = openroad
@@ -22,6 +25,7 @@ SIM_RUN = $(SIM) sim
 EQUIV = eqcheck
 EQUIV_RUN = $(EQUIV) --config
 
-# sign-off, early run on a placed DEF
+# sign-off, early run on a placed DEF and the full run on the final layout
 SIGNOFF = signoff
 SIGNOFF_EARLY = $(SIGNOFF) run signoff/$(LEVEL).toml --early
+SIGNOFF_RUN = $(SIGNOFF) run signoff/$(LEVEL).toml
