@@ -7,16 +7,25 @@ SHELL = /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/equivalence.mk
 include flow/platform.mk
+include tools/sim.mk
 
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STAGES := synth floorplan place reports picture check check-def ci early clean
+STAGES := synth floorplan place reports picture check check-def ci early cts route finish signoff clean
+STAGES += equivalence equivalence-synth equivalence-mutant
+STAGES += scan-sim scan-sim-broken
 
 .PHONY: all help
 all: help
 
 help:
-	@echo "targets: <stage>-<level>, stages: $(STAGES), levels: $(LEVELS)"
+	@echo "targets: <stage>-<level>, stages: $(STAGES), levels: $(LEVELS); test"
+
+# the landing checks (README's test command)
+.PHONY: test
+test:
+	tests/ci.sh
 
 ifndef LEVEL
 
@@ -43,6 +52,12 @@ SYNTH_BLACKBOXES ?=
 SCAN_CHAINS ?= 0
 SCAN_CLOCK_PORT ?= clk
 SCAN_ENABLE_PORT ?= scan_en
+SCAN_IN_PORT ?= scan_in
+SCAN_OUT_PORT ?= scan_out
+SCAN_CLOCK_ORDER ?=
+PORT_BUFFERS ?= 1
+PLACE_TIMING_REPAIR ?= 1
+SDC_SYNTH ?=
 AREA_GROWTH ?= 0
 MACRO_CHANNEL_MIN ?= 60
 SCAN_BALANCE_PCT ?= 2
@@ -57,9 +72,10 @@ export THREADS LEVEL TOP BUILD
 export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST SET_RC RCX_RULES
 export MACROS MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST
 export RTL_FILES RTL_PARAMS SYNTH_BLACKBOXES SYNTH_EFFORT DONT_USE
-export SDC_FUNC SDC_SHIFT SDC_HELPER_DIR
+export SDC_FUNC SDC_SHIFT SDC_HELPER_DIR SDC_SYNTH
 export FLOORPLAN_TCL GRID_TCL CORE_UTILIZATION AREA_GROWTH MACRO_HALO CHANNEL_MIN_HEIGHT
 export SCAN_CHAINS SCAN_CLOCK_PORT SCAN_ENABLE_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
+export SCAN_IN_PORT SCAN_OUT_PORT SCAN_CLOCK_ORDER PORT_BUFFERS PLACE_TIMING_REPAIR
 
 # Stage keys: a hash of the inputs' contents, the settings and the key before.
 # The key file is rewritten only when the hash changes, so make's date test on it
@@ -74,7 +90,7 @@ endef
 KIT_INPUTS = $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
 PNR_COMMON = flow/scripts/load.tcl $(SET_RC)
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(KIT_INPUTS)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(SDC_SYNTH) $(KIT_INPUTS)
 SYNTH_SETTINGS = $(TOP) | $(RTL_PARAMS) | $(SYNTH_BLACKBOXES) | $(DONT_USE) | $(SYNTH_EFFORT) | $(shell $(SYNTH_VERSION) 2>&1 | tail -1)
 
 FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl $(PNR_COMMON) \
@@ -83,7 +99,7 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) | $(AREA_GROWTH) | $(MACRO_HALO) | $(CH
 	$(SCAN_CHAINS) | $(MIN_ROUTING_LAYER) | $(MAX_ROUTING_LAYER) | $(shell $(PNR_VERSION) 2>&1 | tail -1)
 
 PLACE_INPUTS = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(PNR_COMMON) $(SDC_FUNC) $(KIT_INPUTS)
-PLACE_SETTINGS = $(PLACE_DENSITY) | $(SCAN_CHAINS) | $(SCAN_CLOCK_PORT)
+PLACE_SETTINGS = $(PLACE_DENSITY) | $(SCAN_CHAINS) | $(SCAN_CLOCK_PORT) | $(SCAN_IN_PORT) | $(SCAN_OUT_PORT) | $(SCAN_CLOCK_ORDER) | $(PORT_BUFFERS) | $(PLACE_TIMING_REPAIR)
 
 REPORTS_INPUTS = flow/scripts/report.tcl $(PNR_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(KIT_INPUTS) $(LIB_FAST) $(MACRO_LIBS_FAST)
 PICTURE_INPUTS = flow/scripts/picture.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -152,9 +168,118 @@ ci: place reports check
 early: $(BUILD)/3_place.odb
 	$(SIGNOFF_EARLY) $(BUILD)/3_place.def
 
+# equivalence of the placed (or synthesized) netlist with the RTL, scan held off,
+# and a netlist with one gate changed, which the check must reject
+.PHONY: equivalence equivalence-synth equivalence-mutant
+equivalence: $(BUILD)/3_place.odb
+	$(EQUIVALENCE_RUN) $(BUILD)/3_place.v $(BUILD)/equivalence/3_place stitched
+
+equivalence-synth: $(BUILD)/1_synth.v
+	$(EQUIVALENCE_RUN) $(BUILD)/1_synth.v $(BUILD)/equivalence/1_synth unstitched
+
+equivalence-mutant: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/equivalence
+	tclsh tests/netlist_mutant.tcl $(BUILD)/3_place.v $(BUILD)/equivalence/3_place_mutant.v
+	$(EQUIVALENCE_REJECT) $(BUILD)/equivalence/3_place_mutant.v $(BUILD)/equivalence/3_place_mutant stitched
+
 clean:
 	rm -rf $(BUILD)
 
-# later stages (cts, route, finish) follow the same pattern: 4_cts, 5_route, 6_finish
+# clock tree, routing and finishing
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(call macro_lib_typ,$(macro)))
+MACRO_GDS := $(foreach macro,$(MACROS),$(call macro_gds,$(macro)))
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 160
+CTS_MAX_SKEW ?= 0.15
+SRAM_CLOCK_ADVANCE ?= 0.7
+SETUP_SLACK_MARGIN ?= 0.05
+HOLD_SLACK_MARGIN ?= 0.1
+ROUTE_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_CELL ?= sg13g2_antennanp
+ANTENNA_MARGIN ?= 10
+FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+SPEF_CAPACITANCE_SCALE ?= slow 1.12 typ 1.0 fast 0.88
+PYTHON_EXE ?= python3
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+export LIB_TYP MACRO_LIBS_TYP CELL_GDS MACRO_GDS LAYER_MAP
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_SKEW SRAM_CLOCK_ADVANCE
+export SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTE_LAYER_ADJUSTMENTS ANTENNA_CELL ANTENNA_MARGIN
+export FILL_CELLS SPEF_CAPACITANCE_SCALE
+
+TIMING_INPUTS = flow/scripts/figures.tcl $(SDC_FUNC) $(SDC_SHIFT) $(LIB_FAST) $(MACRO_LIBS_FAST)
+CTS_INPUTS = flow/scripts/cts.tcl $(PNR_COMMON) $(TIMING_INPUTS) $(KIT_INPUTS)
+CTS_SETTINGS = $(CTS_CLUSTER_SIZE) | $(CTS_CLUSTER_DIAMETER) | $(CTS_BUF_DISTANCE) | $(CTS_MAX_SKEW) | $(SRAM_CLOCK_ADVANCE) | \
+	$(SETUP_SLACK_MARGIN) | $(HOLD_SLACK_MARGIN) | $(SCAN_ENABLE_PORT)
+ROUTE_INPUTS = flow/scripts/route.tcl $(PNR_COMMON) $(TIMING_INPUTS) $(KIT_INPUTS)
+ROUTE_SETTINGS = $(ROUTE_LAYER_ADJUSTMENTS) | $(ANTENNA_CELL) | $(ANTENNA_MARGIN) | $(FILL_CELLS) | \
+	$(SETUP_SLACK_MARGIN) | $(HOLD_SLACK_MARGIN) | $(MIN_ROUTING_LAYER) | $(MAX_ROUTING_LAYER)
+FINAL_INPUTS = flow/scripts/finish.tcl $(PNR_COMMON) $(TIMING_INPUTS) $(KIT_INPUTS) $(RCX_RULES) \
+	$(LIB_TYP) $(MACRO_LIBS_TYP)
+FINAL_SETTINGS = $(SPEF_CAPACITANCE_SCALE)
+VIEWS_INPUTS = flow/scripts/views.tcl $(PNR_COMMON) $(SDC_FUNC) $(LIB_TYP) $(MACRO_LIBS_TYP) $(LIB_FAST) $(MACRO_LIBS_FAST)
+GDS_INPUTS = flow/scripts/gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+
+.PHONY: cts route finish signoff
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(VIEWS)/$(TOP).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).lib) $(REPORTS)/6_final.png
+
+# clock tree and repair at the slow and fast corners
+$(BUILD)/4_cts.key: $(BUILD)/3_place.key FORCE
+	$(call write_key,$(CTS_INPUTS),$(CTS_SETTINGS),$(BUILD)/3_place.key)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key | $(BUILD)/3_place.odb
+	$(PNR_RUN) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl > /dev/null
+
+# global and detailed route, antennas, fill; the router gets its own thread count
+$(BUILD)/5_route.key: $(BUILD)/4_cts.key FORCE
+	$(call write_key,$(ROUTE_INPUTS),$(ROUTE_SETTINGS),$(BUILD)/4_cts.key)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.key | $(BUILD)/4_cts.odb
+	$(PNR_ROUTE_RUN) -log $(LOGS)/5_route.log flow/scripts/route.tcl > /dev/null
+
+# final database, DEF, netlist, parasitics and timing
+$(BUILD)/6_final.key: $(BUILD)/5_route.key FORCE
+	$(call write_key,$(FINAL_INPUTS),$(FINAL_SETTINGS),$(BUILD)/5_route.key)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_route.odb
+	$(PNR_RUN) -log $(LOGS)/6_final.log flow/scripts/finish.tcl > /dev/null
+
+# partition views, one session for each corner
+$(BUILD)/6_views.key: $(BUILD)/6_final.key FORCE
+	$(call write_key,$(VIEWS_INPUTS),$(VIEW_CORNERS),$(BUILD)/6_final.key)
+
+$(VIEWS)/$(TOP).%.lib: $(BUILD)/6_views.key | $(BUILD)/6_final.odb
+	VIEW_CORNER=$* $(PNR_RUN) -log $(LOGS)/6_views.$*.log flow/scripts/views.tcl > /dev/null
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).slow.lib
+
+# GDS with the cells' and macros' layouts
+$(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
+	$(call write_key,$(GDS_INPUTS),,$(BUILD)/6_final.key)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.key | $(BUILD)/6_final.odb
+	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# picture of the routed layout
+$(BUILD)/6_picture.key: $(BUILD)/6_final.key FORCE
+	$(call write_key,$(PICTURE_INPUTS),,$(BUILD)/6_final.key)
+
+$(REPORTS)/6_final.png: $(BUILD)/6_picture.key | $(BUILD)/6_final.odb
+	STAGE=6_final $(VIEW_RUN) -log $(LOGS)/6_picture.log flow/scripts/picture.tcl > /dev/null
+
+# full sign-off run on the final layout
+signoff: finish
+	$(SIGNOFF_RUN) --out build/signoff/$(LEVEL) -j 8
+
+# scan shift simulation of the netlist
+include tests/scan/scan.mk
 
 endif
+
+# the project's own sign-off scripts (make signoff-scripts, signoff-scripts-test)
+include flow/checks/checks.mk

@@ -6,6 +6,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+IO_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+IO_LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -20,3 +23,9 @@ macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM)/$(1)))
 macro_lef = $(or $(call macro_view,lef/$(1).lef),$(EXTRA_LEF_$(1)))
 macro_lib_slow = $(or $(call macro_view,lib/$(1)_slow_1p08V_125C.lib),$(EXTRA_LIB_SLOW_$(1)))
 macro_lib_fast = $(or $(call macro_view,lib/$(1)_fast_1p32V_m55C.lib),$(EXTRA_LIB_FAST_$(1)))
+macro_lib_typ = $(or $(call macro_view,lib/$(1)_typ_1p20V_25C.lib),$(EXTRA_LIB_TYP_$(1)))
+
+# layout of cells and macros for the GDS merge, and the stream layer map
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+macro_gds = $(or $(call macro_view,gds/$(1).gds),$(EXTRA_GDS_$(1)))

@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {![$master isFiller]} {
+  } elseif {![$master isFiller] && [$master isCore]} {
     lappend cells $inst
   }
 }
@@ -240,6 +240,35 @@ if {[info exists ::env(CHANNEL_MIN_HEIGHT)] && $::env(CHANNEL_MIN_HEIGHT) ne ""}
 }
 
 # ports: edge by name, layer within the signal layers
+
+# the pad cell on a port's net, if any, and the die edge nearest to it
+proc pad_of_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc pad_side {pad} {
+  set box [$pad getBBox]
+  set die [$::block getDieArea]
+  set gaps [list W [expr {[$box xMin] - [$die xMin]}] E [expr {[$die xMax] - [$box xMax]}] \
+    S [expr {[$box yMin] - [$die yMin]}] N [expr {[$die yMax] - [$box yMax]}]]
+  set side ""
+  set least ""
+  foreach {edge gap} $gaps {
+    if {$least eq "" || $gap < $least} {
+      set side $edge
+      set least $gap
+    }
+  }
+  return $side
+}
 set rules {}
 foreach rule [setting PIN_SIDES] {
   lassign [split $rule :] pattern side
@@ -261,6 +290,16 @@ foreach bterm [$block getBTerms] {
   }
   if {$want eq ""} {
     lappend bad "$name has no edge in PIN_SIDES"
+    continue
+  }
+  # a port on a pad cell is checked by the pad's edge
+  set pad [pad_of_port $bterm]
+  if {$pad ne ""} {
+    set side [pad_side $pad]
+    if {$side ne $want} {
+      lappend bad "$name at pad [$pad getName] on $side, not $want"
+    }
+    incr checked
     continue
   }
   set pins [$bterm getBPins]
@@ -340,13 +379,31 @@ if {$chains > 0} {
   set on_chain {}
   set lengths {}
   set bad {}
+  set in_port [setting SCAN_IN_PORT]
+  set out_port [setting SCAN_OUT_PORT]
+  set segments 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set scan_out [$block findBTerm "$out_port\[$chain\]"]
     if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
-      lappend bad "scan_out\[$chain\] missing"
+      lappend bad "$out_port\[$chain\] missing"
       continue
     }
     set net [$scan_out getNet]
+
+    # behind an output pad, the chain ends at the pad's core pin
+    set pad [pad_of_port $scan_out]
+    if {$pad ne ""} {
+      set net NULL
+      foreach iterm [$pad getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne [$scan_out getNet]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq "NULL"} {
+        lappend bad "chain $chain: pad [$pad getName] has no core-side net"
+        continue
+      }
+    }
     set length 0
     set start ""
     while {1} {
@@ -361,6 +418,34 @@ if {$chains > 0} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
+
+      # an input pad: the chain starts at its port
+      if {[[$inst getMaster] isPad]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            foreach bterm [[$iterm getNet] getBTerms] {
+              set start [$bterm getName]
+            }
+          }
+        }
+        break
+      }
+
+      # a hardened partition's segment, from its scan_out[j] back to its scan_in[j]
+      if {[[$inst getMaster] isBlock]} {
+        if {![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> segment]} {
+          lappend bad "chain $chain: passes [$inst getName] at [[$driver getMTerm] getName]"
+          break
+        }
+        incr segments
+        set net [[$inst findITerm "scan_in\[$segment\]"] getNet]
+        if {$net eq "NULL"} {
+          lappend bad "chain $chain: open segment input at [$inst getName]"
+          break
+        }
+        continue
+      }
+
       if {[string match sg13g2_sdf* $master]} {
         if {[dict exists $on_chain [$inst getName]]} {
           lappend bad "chain $chain: [$inst getName] is met twice"
@@ -380,7 +465,7 @@ if {$chains > 0} {
         break
       }
     }
-    if {$start ne "scan_in\[$chain\]"} {
+    if {$start ne "$in_port\[$chain\]"} {
       lappend bad "chain $chain starts at '$start'"
     }
     lappend lengths $length
@@ -398,7 +483,10 @@ if {$chains > 0} {
   }
   set off_chain [expr {$flops - [dict size $on_chain]}]
   lappend bad "$off_chain scan flops and $plain plain flops off the chains"
-  item scan/chains [expr {[llength $bad] == 1 && $off_chain == 0 && $plain == 0 && [llength $lengths] == $chains}] \
+  if {$segments > 0} {
+    lappend bad "$segments partition segments on the chains, not counted in their lengths"
+  }
+  item scan/chains [expr {[llength $bad] == 1 + ($segments > 0) && $off_chain == 0 && $plain == 0 && [llength $lengths] == $chains}] \
     "$chains chains of [join $lengths {, }] flops; [join $bad {; }]"
 
   set longest [tcl::mathfunc::max {*}$lengths]

@@ -11,9 +11,22 @@ if {[info exists ::checkpoint]} {
   }
 }
 
-read_liberty $::env(LIB_SLOW)
-foreach lib $::env(MACRO_LIBS_SLOW) {
-  read_liberty $lib
+# The slow corner alone, unless the stage names its corners in ::corners
+# (slow, fast, typ), each with the cells' and the macros' Liberty.
+if {[info exists ::corners]} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    set name [string toupper $corner]
+    read_liberty -corner $corner $::env(LIB_$name)
+    foreach lib $::env(MACRO_LIBS_$name) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  read_liberty $::env(LIB_SLOW)
+  foreach lib $::env(MACRO_LIBS_SLOW) {
+    read_liberty $lib
+  }
 }
 
 if {![info exists ::checkpoint]} {
@@ -43,4 +56,28 @@ proc write_metrics {file pairs} {
     puts $out "$name $value"
   }
   close $out
+}
+
+# Where a port's signal meets the core: the port itself, or behind a pad cell
+# the pad's pin on the core side. Returns {bterm BTERM}, {iterm ITERM} or {}.
+proc core_pin_of_port {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isPad]} {
+        continue
+      }
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne $net} {
+          return [list iterm $pin]
+        }
+      }
+    }
+  }
+  return [list bterm $bterm]
 }

@@ -7,19 +7,29 @@ source flow/scripts/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dlygate*}
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# PLACE_TIMING_REPAIR 0 has global placement weight nets by timing but leave the
+# netlist to repair_design below, without its rebuffering of every late-looking net.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow $::env(PLACE_TIMING_REPAIR)
 
 if {$::env(SCAN_CHAINS) > 0} {
   source flow/scripts/scan_stitch.tcl
 }
 
-# a buffer at every port, and one on the scan enable, which is under case analysis
+# A buffer at every port, unless pad cells drive the ports (PORT_BUFFERS = 0),
+# and one on the scan enable, which is under case analysis.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+if {$::env(PORT_BUFFERS)} {
+  buffer_ports -inputs -outputs
+}
 set scan_enable_port [get_ports $::env(SCAN_ENABLE_PORT)]
-set scan_enable_net [$::block findNet $::env(SCAN_ENABLE_PORT)]
+set scan_enable_net NULL
+set enable_pin [core_pin_of_port $::env(SCAN_ENABLE_PORT)]
+if {$enable_pin ne ""} {
+  set scan_enable_net [[lindex $enable_pin 1] getNet]
+}
 if {$scan_enable_net ne "NULL" && [llength [$scan_enable_net getITerms]] > 1} {
-  insert_buffer -net $::env(SCAN_ENABLE_PORT) -buffer_cell sg13g2_buf_4 \
+  insert_buffer -net [$scan_enable_net getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name scan_enable_port_buffer -net_name scan_enable_buffered
 }
 

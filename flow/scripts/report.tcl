@@ -25,20 +25,47 @@ set setup_wns [sta::worst_slack_cmd max]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 
-# endpoints with no timing check
+# Gaps that check_setup lists: endpoints with no timing check, ports with no
+# delay and the rest. An input port or an endpoint that a delay limit alone
+# times (an asynchronous input under set_max_delay) counts as constrained, as
+# sign-off takes it.
+proc timed_by_limit {name} {
+  set object [get_ports -quiet $name]
+  if {$object eq ""} {
+    set object [get_pins -quiet $name]
+  }
+  if {$object eq ""} {
+    return 0
+  }
+  set slack [get_property $object slack_max]
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+}
 set unconstrained 0
-with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+set gaps 0
+set limited {}
+with_output_to_variable text { check_setup -verbose }
+set kind ""
 foreach line [split $text \n] {
-  if {[regexp {(\d+) unconstrained endpoints} $line -> count]} {
-    set unconstrained $count
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count kind]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $kind eq ""} {
+    continue
+  }
+  if {[string match {*missing set_input_delay*} $kind] || [string match {*unconstrained endpoint*} $kind]} {
+    if {[timed_by_limit $name]} {
+      lappend limited $name
+      continue
+    }
+  }
+  incr gaps
+  if {[string match {*unconstrained endpoint*} $kind]} {
+    incr unconstrained
   }
 }
-set gaps 0
-with_output_to_variable text2 { check_setup }
-foreach line [split $text2 \n] {
-  if {[regexp {^Warning: There (?:is|are) (\d+)} $line -> count]} {
-    incr gaps $count
-  }
+if {[llength $limited]} {
+  puts "report: timed by a delay limit alone: [join [lsort -unique $limited] {, }]"
 }
 
 # supply pins on their nets
@@ -68,6 +95,10 @@ foreach inst [$::block getInsts] {
     continue
   }
   if {[$master isFiller]} {
+    continue
+  }
+  # pads, corners, I/O fillers and bond pads lie outside the core
+  if {![$master isCore]} {
     continue
   }
   incr cells

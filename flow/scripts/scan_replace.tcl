@@ -4,7 +4,11 @@
 # runs before the power grid is built.
 
 set db [ord::get_db]
-set scan_enable [$::block findNet $::env(SCAN_ENABLE_PORT)]
+set scan_enable NULL
+set enable_pin [core_pin_of_port $::env(SCAN_ENABLE_PORT)]
+if {$enable_pin ne ""} {
+  set scan_enable [[lindex $enable_pin 1] getNet]
+}
 if {$scan_enable eq "NULL"} {
   error "scan enable port $::env(SCAN_ENABLE_PORT) has no net"
 }

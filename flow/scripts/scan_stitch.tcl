@@ -49,6 +49,14 @@ foreach inst [$::block getInsts] {
   }
 }
 set count [llength $flops]
+
+# hardened partitions with scan segments of their own
+set partitions {}
+foreach inst [$::block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] findMTerm "scan_in\[0\]"] ne "NULL"} {
+    lappend partitions $inst
+  }
+}
 set chains $::env(SCAN_CHAINS)
 set dbu [$::block getDbUnitsPerMicron]
 set band [expr {int($band_height * $dbu)}]
@@ -65,14 +73,60 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] $band 1] \
                     [serpentine [lrange $slice $half end] $band 0]]
 
-  # scan_in[k] to the first flop
-  set scan_in [$::block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$::block findBTerm "scan_out\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+  # A hardened partition's segment k joins chain k ahead of the flops, from its
+  # scan_in[k] to its scan_out[k]. With SCAN_CLOCK_ORDER, the flops of each
+  # functional clock follow one another in that order, the segments ahead of
+  # their own clock's flops, so that the chain crosses between clocks only
+  # where the constraints expect a crossing.
+  set order [concat $partitions $order]
+  if {[info exists ::env(SCAN_CLOCK_ORDER)] && $::env(SCAN_CLOCK_ORDER) ne ""} {
+    set groups [dict create]
+    foreach inst $order {
+      set rank [llength $::env(SCAN_CLOCK_ORDER)]
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        foreach clock [get_property $pin clocks] {
+          set position [lsearch -exact $::env(SCAN_CLOCK_ORDER) [get_name $clock]]
+          if {$position >= 0 && $position < $rank} {
+            set rank $position
+          }
+        }
+      }
+      dict lappend groups $rank $inst
+    }
+    set order {}
+    foreach rank [lsort -integer [dict keys $groups]] {
+      lappend order {*}[dict get $groups $rank]
+    }
+  }
+
+  # the chain's ports, behind their pads where the level has pads
+  set in_pin [core_pin_of_port "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set out_pin [core_pin_of_port "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  if {$in_pin eq "" || $out_pin eq ""} {
     error "scan ports of chain $chain are missing"
   }
-  set previous [$scan_in getNet]
+  set previous [[lindex $in_pin 1] getNet]
+
   foreach inst $order {
+    if {[lsearch -exact $partitions $inst] >= 0} {
+      set segment_in [$inst findITerm "scan_in\[$chain\]"]
+      set segment_out [$inst findITerm "scan_out\[$chain\]"]
+      if {$segment_in eq "NULL" || $segment_out eq "NULL"} {
+        error "[$inst getName] has no scan segment $chain"
+      }
+      if {[$segment_in getNet] ne $previous} {
+        if {[$segment_in getNet] ne "NULL"} {
+          $segment_in disconnect
+        }
+        $segment_in connect $previous
+      }
+      set previous [$segment_out getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $::block "[$inst getName]_scan_out_$chain"]
+        $segment_out connect $previous
+      }
+      continue
+    }
     set scd [$inst findITerm SCD]
     if {[$scd getNet] ne "NULL"} {
       $scd disconnect
@@ -81,26 +135,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [q_net $inst]
   }
 
-  # The scan output's buffer, tied low until now, takes the last flop's Q.
-  set out_net [$scan_out getNet]
+  # The scan output, tied low until now, takes the last flop's Q: at its pad,
+  # at the port's buffer, or at the port itself.
+  lassign $out_pin kind scan_out
   set driver_found 0
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set driver_input [$driver findITerm A]
-      if {$driver_input eq "NULL"} {
-        error "scan_out\[$chain\] is driven by [$driver getName], which is no buffer"
+  if {$kind eq "iterm"} {
+    if {[$scan_out getNet] ne "NULL"} {
+      $scan_out disconnect
+    }
+    $scan_out connect $previous
+    set driver_found 1
+  } else {
+    set out_net [$scan_out getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set driver_input [$driver findITerm A]
+        if {$driver_input eq "NULL"} {
+          error "[$scan_out getName] is driven by [$driver getName], which is no buffer"
+        }
+        $driver_input disconnect
+        $driver_input connect $previous
+        set driver_found 1
       }
-      $driver_input disconnect
-      $driver_input connect $previous
-      set driver_found 1
     }
   }
   if {!$driver_found} {
     $scan_out disconnect
     $scan_out connect $previous
   }
-  lappend lengths [llength $order]
+  lappend lengths [expr {[llength $order] - [llength $partitions]}]
 }
 
 # tie cells left without loads
@@ -129,5 +193,5 @@ foreach inst [$::block getInsts] {
   }
 }
 
-puts "scan_stitch: $count flops in chains of [join $lengths {, }]"
+puts "scan_stitch: $count flops in chains of [join $lengths {, }], after the segments of [llength $partitions] partitions"
 set ::scan_lengths $lengths

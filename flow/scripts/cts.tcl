@@ -1,0 +1,182 @@
+# Clock tree stage: the tree over the register clock pins, the SRAM clock pins
+# hung on it, then setup and hold repair at the slow and fast corners
+# in both modes, and detailed placement.
+
+set ::checkpoint $::env(BUILD)/3_place.odb
+set ::corners {slow fast}
+source flow/scripts/load.tcl
+source flow/scripts/figures.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dlygate*}
+estimate_parasitics -placement
+
+# The tree builder would give the SRAMs a tree of their own, clocked apart from
+# the registers that drive and capture their pins. Their clock pins leave the
+# clock net now and join the register tree afterwards.
+set sram_clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$::block findBTerm [get_full_name $source]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_clock_pins $iterm
+      }
+    }
+  }
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+
+clock_tree_synthesis \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# An SRAM's hold time is up to 0.84 ns at the slow corner, against 0.1 ns for a
+# flop, while its inputs have over 8 ns of setup slack and its read data over
+# 2 ns of hold. So each SRAM clock pin joins the register tree upstream of the
+# leaf of the registers that drive its pins, at the first net of the same
+# polarity that the clock reaches SRAM_CLOCK_ADVANCE earlier at the slow
+# corner and that has room under the fanout limit. That spares a chain of hold
+# buffers on every SRAM input.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc loads_of {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# rising clock edge's latest arrival at a net's driver, slow corner; empty
+# where the net carries the inverted clock
+proc rise_arrival {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {[regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late] && [string is double -strict $late]} {
+    return $late
+  }
+  return ""
+}
+
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set advance $::env(SRAM_CLOCK_ADVANCE)
+foreach sram_pin $sram_clock_pins {
+  set sram [$sram_pin getInst]
+
+  # the leaf of the registers that drive the SRAM's pins
+  set leaf NULL
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $iterm eq $sram_pin} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match sg13g2_sdfrbp* [[[$driver getInst] getMaster] getName]]} {
+      set leaf [[[$driver getInst] findITerm CLK] getNet]
+      break
+    }
+  }
+  if {$leaf eq "NULL"} {
+    error "no register drives the pins of [$sram getName]"
+  }
+
+  set leaf_time [rise_arrival $leaf]
+  set chosen NULL
+  set net $leaf
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    set time [rise_arrival $net]
+    if {$time ne "" && $leaf_time - $time >= $advance && [loads_of $net] < $fanout_limit} {
+      set chosen $net
+      break
+    }
+  }
+  if {$chosen eq "NULL"} {
+    error "no clock net [format %.2f $advance] ns ahead of [$leaf getName] with room for [$sram getName]"
+  }
+  $sram_pin connect $chosen
+  puts [format "cts: %s clocked from %s, %.3f ns ahead of its registers' leaf %s" \
+    [$sram getName] [$chosen getName] [expr {$leaf_time - $time}] [$leaf getName]]
+}
+
+# Port budgets count from the tree's mean arrival once it is built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set before [timing_figures func]
+
+# functional mode, setup then hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Shift mode leaves scan_en free, so the scan paths get hold repair too.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+read_sdc $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+set shift_figures [timing_figures shift]
+
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set func_figures [timing_figures func]
+
+report_clock_skew -digits 3 > $::reports/4_cts.skew.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $::reports/4_cts.func.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $::reports/4_cts.func.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/4_cts.func.drv.rpt
+
+set clock_cells 0
+foreach net [$::block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_cells
+  }
+}
+set figures [concat $func_figures $shift_figures [list clock_nets $clock_cells] [area_figures]]
+write_metrics $::reports/4_cts.metrics $figures
+puts "cts: before repair [join $before { }]"
+puts "cts: [join $figures { }]"
+
+write_checkpoint_files 4_cts
