@@ -1,0 +1,174 @@
+# The project's own checks of the targets that sign-off does not measure.
+# make signoff-scripts runs them all, each also has a target of its own, and
+# make signoff-scripts-test runs each on a bad input, on which it must fail.
+# A check reads the final layout of each level (fft_engine, then the chip) and
+# each level's sign-off run under build/signoff, and fails while one is missing.
+
+include tools/checks.mk
+
+CHECKS_OUT := build/checks
+SIGNOFF_OUT := build/signoff
+CHIP_LEVEL := oderzo
+PARTITION_LEVELS := fft_engine
+CHECK_LEVELS := $(PARTITION_LEVELS) $(CHIP_LEVEL)
+SIGNOFF_CHECKS := flat-timing utilization ir-drop grid-current reset-x throughput clock-slew
+CHECK_PYTHON ?= python3
+
+# the specification's limits; the utilization target holds within a tolerance
+IR_DROP_LIMIT_PCT := 3.0
+UTILIZATION_TOLERANCE := 6
+
+# kit models for the four-state simulation
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	$(foreach size,1024x32 1024x16 512x32 256x32,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+RESET_X_RTL := $(sort $(wildcard rtl/lib/*.v rtl/fft_engine/*.v rtl/core/*.v))
+RESET_X_NETLISTS := $(foreach level,$(CHECK_LEVELS),build/$(level)/6_final.v) flow/checks/bondpad_70x70.v
+
+# item lines and closing lines of a log
+CHECK_LINES := grep -E '^(PASS|FAIL|OPEN|N/A) |^[0-9]+ passed, [0-9]+ failed$$' || true
+
+ifndef LEVEL
+
+.PHONY: signoff-scripts signoff-scripts-test $(SIGNOFF_CHECKS)
+signoff-scripts:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-scripts PASS"
+
+# setup and hold across the hierarchy, at the chip level
+flat-timing:
+	$(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) flat-timing-level
+
+utilization:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level utilization-level || status=1; \
+	done; \
+	exit $$status
+
+ir-drop:
+	$(CHECK_PYTHON) flow/checks/ir_drop.py $(IR_DROP_LIMIT_PCT) \
+	  $(foreach level,$(CHECK_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level))
+
+# supply wiring of each level from its DEF, then the currents of its sign-off run
+grid-current:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level grid-shapes-level || status=1; \
+	done; \
+	$(CHECK_PYTHON) flow/checks/grid_current.py $(TECH_LEF) \
+	  $(foreach level,$(CHECK_LEVELS),$(level) $(CHECKS_OUT)/$(level)/grid_shapes.txt $(SIGNOFF_OUT)/$(level)/ir) \
+	  || status=1; \
+	exit $$status
+
+# the chip's RTL, then its final netlist with the partition's
+reset-x:
+	@mkdir -p $(CHECKS_OUT)/$(CHIP_LEVEL)
+	@{ $(RESET_X_RUN) $(RESET_X_RTL) $(SIM_MODELS) flow/checks/reset_x_tb.sv +run=rtl || true; \
+	   for file in $(RESET_X_NETLISTS); do \
+	     [ -r $$file ] || echo "FAIL netlist/files: missing $$file"; \
+	   done; \
+	   $(RESET_X_RUN) $(RESET_X_NETLISTS) $(SIM_MODELS) flow/checks/reset_x_tb.sv +run=netlist || true; \
+	 } 2>&1 | tee $(CHECKS_OUT)/$(CHIP_LEVEL)/reset_x.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(CHIP_LEVEL)/reset_x.log 2
+
+throughput:
+	$(CHECK_PYTHON) flow/checks/throughput.py $(SIGNOFF_OUT)/$(CHIP_LEVEL)
+
+clock-slew:
+	$(CHECK_PYTHON) flow/checks/clock_slew.py constraints
+
+# Each check on a bad input: a short clock and a wide hold margin, a layout
+# with few cells, drops over the limit, an overloaded rail, an output from a
+# register without reset, a slow bin and a clock-path slew limit.
+CHECK_TEST := $(CHECKS_OUT)/test
+CASES := tests/cases
+signoff-scripts-test:
+	@rm -rf $(CHECK_TEST) && mkdir -p $(CHECK_TEST)
+	@passed=0; failed=0; \
+	expect_fail() { \
+	  name=$$1; pattern=$$2; shift 2; \
+	  if "$$@" > $(CHECK_TEST)/$$name.log 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status = 1 ] && grep -qE "$$pattern" $(CHECK_TEST)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "PASS test/$$name: failed with '$$(grep -m1 -E "$$pattern" $(CHECK_TEST)/$$name.log)'"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL test/$$name: did not fail as expected, see $(CHECK_TEST)/$$name.log"; \
+	  fi; \
+	}; \
+	sed -e 's/-period 9.775/-period 4.0/' -e 's/-hold 0.05/-hold 2.0/' constraints/fft_engine.func.sdc > $(CHECK_TEST)/short.func.sdc; \
+	sed -e 's/-period 40.0/-period 4.0/' -e 's/-hold 0.05/-hold 2.0/' constraints/fft_engine.shift.sdc > $(CHECK_TEST)/short.shift.sdc; \
+	expect_fail flat_timing '^FAIL func/slow/setup' \
+	  $(MAKE) --no-print-directory LEVEL=fft_engine flat-timing-level CHECKS_OUT=$(CHECK_TEST) \
+	    SDC_FUNC=$(CHECK_TEST)/short.func.sdc SDC_SHIFT=$(CHECK_TEST)/short.shift.sdc; \
+	expect_fail utilization '^FAIL utilization' \
+	  $(MAKE) --no-print-directory LEVEL=fft_engine utilization-level CHECKS_OUT=$(CHECK_TEST) \
+	    UTILIZATION_DEF=$(CASES)/utilization/fft_engine.def; \
+	expect_fail ir_drop '^FAIL sum/VDD' \
+	  $(CHECK_PYTHON) flow/checks/ir_drop.py $(IR_DROP_LIMIT_PCT) \
+	    fft_engine=$(CASES)/ir_drop/fft_engine oderzo=$(CASES)/ir_drop/oderzo; \
+	expect_fail grid_current '^FAIL fft_engine/VDD' \
+	  $(CHECK_PYTHON) flow/checks/grid_current.py $(TECH_LEF) \
+	    fft_engine $(CASES)/grid_current/grid_shapes.txt $(CASES)/grid_current/ir; \
+	expect_fail reset_x '^FAIL stub/IRQ_N' \
+	  $(RESET_X_RUN) $(CASES)/reset_x/oderzo.v flow/checks/reset_x_tb.sv +run=stub; \
+	expect_fail throughput '^FAIL bin_cycles' \
+	  $(CHECK_PYTHON) flow/checks/throughput.py $(CASES)/throughput; \
+	expect_fail clock_slew '^FAIL clock_path_slew' \
+	  $(CHECK_PYTHON) flow/checks/clock_slew.py $(CASES)/clock_slew; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+else
+
+# Flat timing: every mode at the slow and the fast corner, a session each.
+# The partitions are the macros that are levels of their own; their SRAMs
+# join the level's macros.
+FLAT_PARTITIONS := $(filter $(LEVELS),$(MACROS))
+FLAT_MACROS := $(filter-out $(FLAT_PARTITIONS),$(MACROS)) $(PARTITION_MACROS)
+FLAT_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(FLAT_MACROS),$(call macro_lef,$(macro)))
+FLAT_LIBS_SLOW := $(LIB_SLOW) $(foreach macro,$(FLAT_MACROS),$(call macro_lib_slow,$(macro)))
+FLAT_LIBS_FAST := $(LIB_FAST) $(foreach macro,$(FLAT_MACROS),$(call macro_lib_fast,$(macro)))
+FLAT_NETLISTS := $(foreach level,$(FLAT_PARTITIONS),build/$(level)/6_final.v) $(BUILD)/6_final.v
+FLAT_BLOCKS := $(foreach level,$(FLAT_PARTITIONS),$(level) build/$(level)/6_final)
+FLAT_SPEF_BASE := $(BUILD)/6_final
+
+.PHONY: flat-timing-level utilization-level grid-shapes-level
+flat-timing-level: export FLAT_LEFS := $(FLAT_LEFS)
+flat-timing-level: export FLAT_LIBS_SLOW := $(FLAT_LIBS_SLOW)
+flat-timing-level: export FLAT_LIBS_FAST := $(FLAT_LIBS_FAST)
+flat-timing-level: export FLAT_NETLISTS := $(FLAT_NETLISTS)
+flat-timing-level: export FLAT_BLOCKS := $(FLAT_BLOCKS)
+flat-timing-level: export FLAT_SPEF_BASE := $(FLAT_SPEF_BASE)
+flat-timing-level: export FLAT_REPORTS := $(CHECKS_OUT)/$(LEVEL)
+flat-timing-level:
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR_RUN) flow/checks/flat_timing.tcl 2>&1 || true; \
+	  done; \
+	done | tee $(CHECKS_OUT)/$(LEVEL)/flat_timing.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(LEVEL)/flat_timing.log 4
+
+UTILIZATION_DEF ?= $(BUILD)/6_final.def
+utilization-level:
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
+	@UTILIZATION_DEF=$(UTILIZATION_DEF) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	  $(VIEW_RUN) flow/checks/utilization.tcl 2>&1 | tee $(CHECKS_OUT)/$(LEVEL)/utilization.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(LEVEL)/utilization.log 1
+
+grid-shapes-level:
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
+	@rm -f $(CHECKS_OUT)/$(LEVEL)/grid_shapes.txt
+	@GRID_DEF=$(BUILD)/6_final.def GRID_SHAPES=$(CHECKS_OUT)/$(LEVEL)/grid_shapes.txt \
+	  $(VIEW_RUN) flow/checks/grid_shapes.tcl > $(CHECKS_OUT)/$(LEVEL)/grid_shapes.log 2>&1 \
+	  || { grep -E '^FAIL' $(CHECKS_OUT)/$(LEVEL)/grid_shapes.log; exit 1; }
+
+endif
