@@ -6,7 +6,13 @@ named in the first column. Slack is at the slow corner (1.08 V, 125 C) with the
 SRAMs' slow Liberty, 5% OCV and 0.3 ns setup uncertainty, ideal clocks, and
 parasitics estimated from placement. Overflow is the global route's, in tracks
 over a capacity cut by 30% on Metal2 to Metal5. Area is the standard-cell area
-after placement. No run has reached detailed routing, so no DRC count exists yet.
+after placement. From the clock tree on (``fft_engine_cts_1`` and later), clocks
+are propagated, setup is at the slow corner and hold is the worse of the slow
+and fast corners (1.32 V, -40 C). A routed run gives slack on extracted
+parasitics, overflow against the full capacity, the router's violation count as
+DRC, and area after routing without fill.
+The chip's rows time fft_engine by an abstract of its placed database, so their
+figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +57,83 @@ after placement. No run has reached detailed routing, so no DRC count exists yet
      - not routed
      - 152,419
      - 53.0%
+   * - ``fft_engine_cts_1``
+     - fft_engine
+     - cts
+     - +1.330
+     - 0
+     - +0.096
+     - not routed
+     - not routed
+     - 169,679
+     - 59.0%
+   * - ``fft_engine_route_1``
+     - fft_engine
+     - finish (GDS)
+     - +1.608
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 158,655
+     - 55.1%
+   * - ``oderzo_place_1``
+     - oderzo
+     - place
+     - -1.095
+     - -17.185
+     - -0.511
+     - 3
+     - not routed
+     - 604,805
+     - 61.6%
+   * - ``oderzo_place_2``
+     - oderzo
+     - place
+     - -0.663
+     - -0.663
+     - -0.502
+     - 1
+     - not routed
+     - 517,948
+     - 52.8%
+   * - ``oderzo_place_3``
+     - oderzo
+     - place
+     - +0.739
+     - 0
+     - -0.529
+     - 2
+     - not routed
+     - 518,447
+     - 52.8%
+   * - ``oderzo_place_4``
+     - oderzo
+     - place
+     - +0.736
+     - 0
+     - -0.475
+     - 2
+     - not routed
+     - 517,233
+     - 52.7%
+   * - ``oderzo_place_5``
+     - oderzo
+     - place
+     - +1.096
+     - 0
+     - -0.523
+     - 2
+     - not routed
+     - 501,535
+     - 52.7%
+   * - ``oderzo_place_5``, partition placed again
+     - oderzo
+     - place
+     - +1.142
+     - 0
+     - -0.418
+     - 0
+     - not routed
+     - 501,529
+     - 52.7%
