@@ -88,7 +88,8 @@
     "sg13g2_IOPadVdd",
     "sg13g2_IOPadVss",
     "sg13g2_IOPadIOVdd",
-    "sg13g2_IOPadIOVss"
+    "sg13g2_IOPadIOVss",
+    "fft_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -77,6 +77,16 @@ figures are estimates.
      - 0
      - 158,655
      - 55.1%
+   * - ``fft_engine_route_2``
+     - fft_engine
+     - finish (GDS), sign-off
+     - +1.340
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 150,250
+     - 54.9%
    * - ``oderzo_place_1``
      - oderzo
      - place

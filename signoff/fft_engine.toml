@@ -36,3 +36,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the chip's TEST_MODE reaches the partition for its port list only; scan inside fft_engine uses scan_en alone"

@@ -19,28 +19,25 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "sg13g2_IOPadIn"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+name = "fft_engine"
+lef = "build/fft_engine/views/fft_engine.lef"
+lib = { slow = "build/fft_engine/views/fft_engine.slow.lib", typical = "build/fft_engine/views/fft_engine.typ.lib", fast = "build/fft_engine/views/fft_engine.fast.lib" }
 
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+# The pad cells' Liberty joins each corner's cells.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
-[[macro]]
-name = "sg13g2_IOPadVdd"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
-[[macro]]
-name = "sg13g2_IOPadVss"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+[sim]
+models = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 
 [[mode]]
 name = "func"
@@ -59,3 +56,20 @@ reason = "scan chains are stitched after placement; the RTL ties the scan output
 [[timing.macro_pin]]
 name = ["u_pad_FE_EN/pad", "u_pad_MISO/pad", "u_pad_IRQ_N/pad", "u_pad_SCAN_OUT0/pad", "u_pad_SCAN_OUT1/pad", "u_pad_SCAN_OUT2/pad", "u_pad_SCAN_OUT3/pad"]
 reason = "each output pad drives the specification's 10 pF board load, above the pad's Liberty max_capacitance of 2.10 pF at the slow corner and within its delay tables, which reach 15 pF"
+
+# Static outputs and the outputs that a mode leaves idle settle within one
+# period of CORE_CLK at the pin; SCAN_EN has the scan inputs' budget in shift.
+[[timing.port]]
+name = ["FE_EN", "IRQ_N", "SCAN_OUT"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["FE_EN", "IRQ_N", "MISO"]
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["SCAN_EN"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
