@@ -48,7 +48,9 @@
       "+test=twiddle",
       "+test=ports",
       "+test=resets",
-      "+test=model"
+      "+test=model +case=tests/cases/fft_forward",
+      "+test=model +case=tests/cases/fft_inverse",
+      "+test=model +case=tests/cases/fft_overflow"
     ]
   },
   "spec": "doc/specification.rst",

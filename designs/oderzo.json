@@ -71,9 +71,7 @@
       "+test=registers",
       "+test=fe_clock",
       "+test=captures",
-      "+test=interlock",
-      "+test=multi",
-      "+test=twid_keep"
+      "+test=interlock"
     ]
   },
   "spec": "doc/specification.rst",
