@@ -7,6 +7,10 @@ set -euo pipefail
 
 netlist=$(readlink -e "$1")
 scan=$3
+if [ "$scan" != stitched ] && [ "$scan" != unstitched ]; then
+  echo "equivalence: the scan chains are stitched or unstitched, not '$scan'"
+  exit 1
+fi
 expect=${EQUIVALENCE_EXPECT:-equal}
 template=$(readlink -e tools/equivalence.yaml.in)
 netlist_copy=$(readlink -e flow/scripts/netlist_copy.tcl)
@@ -29,7 +33,9 @@ clock_count=$(wc -w <<< "$clocks")
 libraries=($LIB_SLOW $MACRO_LIBS_SLOW)
 
 # Registers pair one to one where the level's clocks come from its clock ports
-# through buffers and clock gates alone. Elsewhere they are free, and the
+# through buffers and clock gates alone. A register may hold the complement of
+# its partner, because the cell library has no flop with a set alone, so those
+# that reset to 1 are kept inverted. Elsewhere the registers are free, and the
 # synthesis stages guide the search.
 claim="registers: paired
 polarity: either
@@ -125,8 +131,9 @@ if [ "$expect" = difference ]; then
 fi
 
 # Function. The scan path is checked only as far as scan_en = 0 holds it off,
-# and the control rule is off: it objects to every scan flop's scan data pin as
-# a reader that the RTL lacks, and it cannot be applied to several clocks.
+# and the control rule is off: it takes a scan data pin that reads a register
+# without a reset (the SRAM pin registers) for a reader that the RTL lacks, and
+# with several clocks it is left off.
 write_job function netlist.v off
 failed=0
 run_job function || failed=1
