@@ -631,6 +631,104 @@ the channel. The partition has its own grid of Metal1 rails, Metal5 straps over
 each SRAM reaching its Metal4 supply pins, and TopMetal1 straps, which are also
 its supply pins.
 
+Pads
+----
+
+The chip sits in a 48-lead QFN with twelve pads per side, 80 x 180 um, an
+sg13g2_Corner at each corner, I/O fillers between the pads and a 70 x 70 um
+bond pad outside each. Inputs use sg13g2_IOPadIn and outputs
+sg13g2_IOPadOut16mA. The order runs west to east on the north and south edges
+and south to north on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+   * - west
+     - IOVSS, VSS, VDD, FE_I[0], FE_I[1], FE_CLK, FE_Q[0], FE_Q[1], FE_EN, VSS,
+       VDD, IOVDD
+   * - east
+     - IOVDD, VDD, VSS, RST_N, CAPTURE, SCLK, CS_N, MOSI, MISO, IRQ_N, IOVSS,
+       VDD
+   * - south
+     - VSS, SCAN_IN[0], SCAN_IN[1], IOVDD, TEST_MODE, CORE_CLK, VDD, SCAN_EN,
+       IOVSS, SCAN_IN[2], SCAN_IN[3], VSS
+   * - north
+     - VDD, SCAN_OUT[0], VSS, IOVDD, SCAN_OUT[1], IOVSS, VDD, SCAN_OUT[2], VSS,
+       IOVDD, SCAN_OUT[3], IOVSS
+
+That is 24 signal pads, seven VDD and VSS pairs and five IOVDD and IOVSS pairs.
+Every output drives a 10 pF board load, above the output pads' Liberty limit
+of 2.1 pF at the slow corner but within their delay tables (15 pF), so each
+output pad's outside pin is listed as a macro pin with that reason (design
+review R7).
+
+Port budgets at the pins follow the requirements. FE_I and FE_Q arrive 2 ns to
+110 ns after FE_CLK rises. MOSI and CS_N arrive 0 ns to 12 ns after SCLK rises.
+MISO is launched on SCLK's falling edge and must be valid 12 ns later, which is
+an output delay of 13 ns before the next rising edge at 20 MHz. In shift,
+SCAN_IN and SCAN_EN arrive 0 ns to 10 ns after CORE_CLK and SCAN_OUT is strobed
+10 ns before it. IRQ_N and FE_EN come straight from registers and are static,
+so they are only held to settle within one CORE_CLK period at the pin. RST_N,
+CAPTURE and CS_N (as the SPI frame's reset) are asynchronous and carry a bounded
+delay.
+
+Chip floorplan
+--------------
+
+The die is core-limited. The core is sized from the cell area of the scan
+netlist, grown 15% for the clock tree, repair and ties, at 56% of the area
+left by macros and their 20 um halos, with the partition counted as a macro.
+The north row of macros (CAP0, ``fft_engine``, CODE0, with 40 um channels for
+the pad signals) sets the width. The die follows from the core as core plus
+2 x (core ring and gap 35 um + pad 180 um + bond pad 70 um + seal ring 40 um),
+that is 325 um per side, which the floorplan script derives (design review R6).
+The first placement gave a core of 1720 x 1497 um and a die of 2371 x 2147 um.
+The outline is fixed at RTL freeze.
+
+Data flows from the front-end pads on the west through capture, resampler and
+FFT to the product unit, search and SPI at the east pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Place
+     - Pin edge
+   * - CAP0, CAP1
+     - north-west and south-west corners
+     - facing each other across the west band (capture, resampler)
+   * - ``fft_engine``
+     - against the north edge between CAP0 and CODE0
+     - ``ld_`` on the west edge, the other ports at the south
+   * - COH0, COH1
+     - south edge, centre
+     - up, onto the product unit in the middle band
+   * - CODE0, CODE1
+     - north-east and south-east corners
+     - facing the east band
+
+Every SRAM is in R0 or MX. The bands are placement guides, not fences, so the
+register and result files may spread into the middle band (design review R9).
+The pads on the north and south edges reach the core through 40 um channels
+between the macros, CORE_CLK faces the channel between COH0 and COH1, and the
+west and east signal pads sit between the corner macros (R10). Channels between
+facing pin edges are at least 60 um.
+
+Power
+-----
+
+A TopMetal1 and TopMetal2 core ring lies inside the pad ring and the seven core
+supply pairs feed it. TopMetal2 horizontal and TopMetal1 vertical straps cover
+the core, Metal1 rails run the rows, and Metal5 straps over each SRAM reach its
+Metal4 VDD!, VDDARRAY! and VSS! pins. ``fft_engine`` has its own Metal1, Metal5
+and TopMetal1 grid with its supply pins on TopMetal1, which the top joins from
+TopMetal2. The 3% static drop is shared out, 2.0% to the top (fed at the pads)
+and 1.0% to the partition (fed at its pins), because the drops add. Grid
+currents are held to the technology LEF's DC current density by a project
+script. Signals use Metal1 to Metal5 only.
+
 Engineering change provision
 ----------------------------
 
