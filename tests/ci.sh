@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Landing checks: each step runs even if an earlier one failed, and the
+# closing line counts them. Logs go to build/ci/.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/        /'
+  fi
+}
+
+# a check that must reject its bad input
+rejects() {
+  ! "$@"
+}
+
+# reference model and the R1 bank proof
+step model_r1 python3 model/r1_check.py
+step model_r1_bad_map rejects python3 model/r1_check.py --map bit0
+step model_units python3 -m unittest discover -s model/tests
+step model_cases python3 model/run_case.py tests/cases/workload_4ms tests/cases/bin_1ms \
+  tests/cases/bin_2ms tests/cases/bin_3ms tests/cases/multi_5bins tests/cases/saturation \
+  tests/cases/coh_sat
+
+# specification's function checks at both levels
+step signoff_fft_engine_function signoff run signoff/fft_engine.toml \
+  --only lock,design,bench,mutants --out build/ci/signoff.fft_engine -j 8
+step signoff_oderzo_function signoff run signoff/oderzo.toml \
+  --only lock,design,bench,mutants --out build/ci/signoff.oderzo -j 8
+
+# partition through global placement, its equivalence and early sign-off
+step flow_fft_engine make ci-fft_engine
+step equivalence_fft_engine make equivalence-fft_engine
+step equivalence_fft_engine_mutant make equivalence-mutant-fft_engine
+step floorplan_check_bad rejects make check-def LEVEL=fft_engine \
+  DEF=tests/cases/floorplan_bad/fft_engine.def
+step early_fft_engine signoff run signoff/fft_engine.toml \
+  --early build/fft_engine/3_place.def --out build/ci/early.fft_engine
+
+# chip: synthesis and early sign-off on its netlist
+step synth_oderzo make synth-oderzo
+step early_oderzo signoff run signoff/oderzo.toml \
+  --early build/oderzo/1_synth.v --out build/ci/early.oderzo
+
+# structural rule of the SRAM pin registers, and its bad case
+step sram_pin_reset python3 flow/checks/sram_pin_reset.py \
+  build/fft_engine/1_synth.v build/fft_engine/3_place.v build/oderzo/1_synth.v
+step sram_pin_reset_bad rejects python3 flow/checks/sram_pin_reset.py \
+  tests/cases/sram_pin_reset/bad.v
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
