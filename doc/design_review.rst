@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below has its failing case,
 its severity, the fix in the plan (or the reason there is none) and the test
 or run that covers it. A second review of the plan added the cases S1 to S3.
-The last column says what has been run so far.
+The last column says what has been run so far, and what has not.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ The last column says what has been run so far.
      - critical
      - Bank = {parity, bit 10}, so each transform has one diagonal-to-row
        boundary, which waits 8 cycles; a transform takes 11,280 cycles.
-     - PENDING
+     - The reference model's bank proof (``model/r1_check.py``) passes every cycle of both directions and every load, read, write-back and stream order, and fails on the {parity, bit 0} map at cycle 10,240. Assertions in the RTL check every bank access in both testbenches.
    * - R2
      - A 2 ms bin took 40,984 cycles, 20,492 per ms against 20,000.
      - major
@@ -31,14 +31,14 @@ The last column says what has been run so far.
        per cycle, search in the inverse FFT's last stage, CODE and COH split
        by bin bit 10, a second complex multiplier. A 2 ms bin takes 36,912
        cycles plus fill.
-     - PENDING
+     - ``oderzo_tb`` runs workload and bins: 65,711 cycles for a 4 ms bin, 51,336 for 3 ms and 36,961 for 2 ms, held by the limits' goals.
    * - R3
      - A 1 ms bin needs 22,528 cycles for its two transforms alone, over
        20,000.
      - major
      - None within the architecture. The bin takes about 24,600 cycles and
        stays an open item of the throughput check.
-     - PENDING
+     - ``oderzo_tb`` run bins gives 24,638 cycles for a 1 ms bin. It stays open in the throughput check and in the pending list.
    * - R4
      - A reset synchronizer on SCLK releases only after two SCLK edges, so
        the first two bits of the first frame after RST_N are lost.
@@ -46,7 +46,7 @@ The last column says what has been run so far.
      - The SPI bit counter and shift register are reset while RST_N is low or
        CS_N is high, released by CS_N falling; first CS_N fall 100 ns after
        RST_N rises.
-     - PENDING
+     - ``oderzo_tb`` runs rst and soft: a read and a write as the first frame 100 ns after RST_N of 1 us and after the soft reset.
    * - R5
      - CS_N may rise 0 to 12 ns after the last SCLK edge while the core
        samples the word 19.6 to 39.1 ns later, so a CS_N reset of the shift
@@ -54,21 +54,21 @@ The last column says what has been run so far.
      - major
      - A holding register and the request toggle take the word on the last
        bit and are reset by RST_N alone.
-     - PENDING
+     - ``oderzo_tb`` run spi: writes with CS_N rising right after the last edge at many core clock phases. A copy of the SPI slave whose holding register CS_N clears fails it.
    * - R6
      - A 1.60 mm core in a 2.06 mm die leaves 230 um per side, less than the
        180 um pad, 70 um bond pad and seal ring need.
      - critical
      - The floorplan script derives the die from the core as core + 2 x (seal
        ring + bond pad + pad + core ring and gap), about 2.30 mm.
-     - PENDING
+     - The floorplan script derives the die (2371 x 2147 um around a 1720 x 1497 um core), and the floorplan check holds the placed design to its targets. The chip's DRC has not run yet.
    * - R7
      - Every output drives 10 pF, over the output pads' Liberty limit of
        2.10 pF (16 mA) and 2.63 pF (30 mA) at the slow corner.
      - major
      - The board load stays 10 pF, within the pads' tables (15 pF), and each
        output pad's outside pin is listed as a macro pin with that reason.
-     - PENDING
+     - The chip's sign-off configuration lists the seven output pads' outside pins. The electrical check of the chip has not run yet.
    * - R8
      - The ``fe_clk`` reset synchronizer needs FE_CLK edges, which may not
        come before FE_EN is set, so a capture could start against a packer
@@ -76,14 +76,14 @@ The last column says what has been run so far.
      - major
      - The ``fe_clk`` domain reports its release through a synchronizer, and
        a capture is accepted only after that.
-     - PENDING
+     - ``oderzo_tb`` run fe_clock: FE_CLK stopped during and after RST_N, and CAPTURE raised before FE_CLK starts is refused.
    * - R9
      - The east band holds about 119,000 um2 of cells at 56%, while the
        register and result files with the search need about 315,000 um2.
      - minor
      - The bands are placement guides; the register and result files may use
        the middle band, and the partition's load pins sit below CAP0's halo.
-     - PENDING
+     - The chip's placement runs (``runs/oderzo_place_1`` to ``5``): global-route overflow of at most 3 tracks, none in the latest.
    * - R10
      - The north and south edges are almost filled by macros, so their pads
        cannot reach the core head-on.
@@ -91,7 +91,7 @@ The last column says what has been run so far.
      - 40 um channels between the macros carry those signals, CORE_CLK faces
        the channel between COH0 and COH1, and the west and east signal pads
        sit between the corner macros.
-     - PENDING
+     - The floorplan check of pin sides and channels, and the same placement runs' overflow.
    * - S1
      - A search started right after a 4 ms capture is armed reads millisecond
        0 after about 12,300 cycles, long before the capture (about 409,200
@@ -100,7 +100,7 @@ The last column says what has been run so far.
      - major
      - A start during a capture is held until the capture ends; a capture
        request during a search is refused and flagged (STATUS.CAP_REFUSED).
-     - PENDING
+     - ``oderzo_tb`` run interlock: CAPTURE during a search is refused with CAP_REFUSED, and START during a capture waits and gives the model's results.
    * - S2
      - An RST_N pulse during a transform clears the registers that drive
        TWID's pins at an arbitrary time, possibly inside the macro's setup
@@ -108,7 +108,7 @@ The last column says what has been run so far.
      - major
      - Registers that drive SRAM pins have no asynchronous reset and are
        cleared at a clock edge, so TWID keeps its contents across RST_N.
-     - PENDING
+     - A netlist check (``flow/checks/sram_pin_reset.py``) traces every SRAM pin to its register and fails on one with a live asynchronous reset; it passes on both levels' netlists. ``oderzo_tb`` run interlock pulses RST_N in mid-search and searches again without reloading TWID. In RTL simulation the memory keeps its contents whatever happens at its pins, so that run alone would not show the fault.
    * - S3
      - In the scan capture cycle the ``fe_clk`` and ``sclk`` registers pass
        data to ``core_clk`` registers on one clock, which neither mode timed
@@ -116,4 +116,4 @@ The last column says what has been run so far.
      - major
      - The ``shift`` mode's constraints leave SCAN_EN free, with every
        register on ``core_clk``, so the capture cycle is timed at 40 ns.
-     - PENDING
+     - The shift mode's constraints leave SCAN_EN free with every register on ``core_clk``. ``fft_engine``'s whole sign-off run times shift at +31.68 ns setup and +0.213 ns hold; the chip's has not run yet.

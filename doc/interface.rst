@@ -113,7 +113,15 @@ as long as SCLK runs. MISO changes on each falling edge of SCLK, and the first
 data bit appears on the falling edge after the last dummy bit.
 
 Between frames CS_N must stay high for at least one SCLK period. The first
-CS_N fall after RST_N rises must come at least 100 ns later.
+CS_N fall after RST_N rises must come at least 100 ns later. Header bits 14:12
+are ignored, and a burst's address wraps from 0xFFF to 0x000.
+
+A write word is taken on the rising edge of its bit 31 and lands in the core
+about 4 core cycles later. A read request leaves the SPI side on the header's
+last bit, and the answer returns after about 10 core cycles, well inside the 8
+dummy bits at 20 MHz. In a burst the next word is requested on the first
+rising edge of each word. MISO is 0 during the header and the dummy bits, in
+write frames and while CS_N is high.
 
 Register map
 ------------
@@ -233,7 +241,8 @@ Fields
      - 1
      - CAPTURE
      - 0
-     - request a capture
+     - request a capture; it starts with the first complete sample word after
+       it is accepted
    * - CONTROL
      - 2
      - SOFT_RESET
@@ -258,7 +267,8 @@ Fields
      - 2
      - CAP_VALID
      - 0
-     - a complete capture is stored
+     - a complete capture is stored; cleared when a capture is accepted, kept
+       over the soft reset
    * - STATUS
      - 3
      - START_PENDING
@@ -384,7 +394,10 @@ Assistance
      - START
      - first sample of the search
 
-Words 6 and 7 of each satellite read 0.
+Words 6 and 7 of each satellite read 0, and so do the bits that no field
+uses. The assistance is not reset. The search must stay inside the captured
+samples: START + COH_MS x 2048 x STEP must not exceed CAP_MS x 4092, and
+COH_MS must not exceed the length of the last accepted capture.
 
 Results
 ~~~~~~~
@@ -424,6 +437,10 @@ Results
      - 3:0
      - bins searched
 
+A search start clears every valid bit. A satellite that the search does not
+enable keeps its older words with the valid bit clear. The soft reset keeps
+the results.
+
 Where requests meet
 -------------------
 
@@ -446,14 +463,34 @@ Where requests meet
      - dropped, STATUS.WINDOW_REFUSED set
    * - Host read of TWID during a search, or of CAP during a capture or search
      - returns 0, STATUS.WINDOW_REFUSED set
-   * - Host write to ASSIST, CONFIG or a scale register during a search
-     - taken; the running search uses the values latched at START
+   * - Host write to CONFIG or a scale register during a search
+     - taken; the running search keeps the values latched at START
+   * - Host write to ASSIST during a search
+     - taken; a satellite reads its six words when its turn starts, so the
+       write reaches the satellites not yet started (the EN bits are latched at
+       START)
    * - Host read of a result while it is written
-     - the two happen in different cycles; the read returns either the old or
-       the new word, each whole
+     - never refused; the read returns either the old or the new word, each
+       whole, and a burst across a result write may mix two bins
    * - Soft reset during an SPI transfer
-     - the transfer completes; a write that lands after the soft reset is
-       taken
+     - the transfer completes; the soft reset does not touch the SPI path, and
+       a write that lands after it is taken
+   * - CAPTURE or CONTROL.CAPTURE during a soft reset
+     - refused, STATUS.CAP_REFUSED set
+   * - SOFT_RESET, ABORT, START and CAPTURE in one CONTROL write
+     - SOFT_RESET wins over ABORT, which wins over START and CAPTURE; CAPTURE
+       with START accepts the capture and holds the start until it ends
+   * - START while a start is held
+     - held again, with the settings latched anew, and no flag
+   * - A sticky event in the cycle that the host clears the same bit
+     - the event wins and the bit stays set
+   * - ABORT during a search
+     - the sequencer and datapath are cleared, no SEARCH_DONE; satellites
+       already finished keep their valid results
+   * - ABORT during a capture
+     - the capture stops, CAP_VALID stays 0 and there is no CAP_DONE
+   * - RST_N during an SPI frame
+     - the frame is lost; CS_N must be high when RST_N rises
    * - SPI frame while RST_N is low
      - ignored; MISO stays 0
    * - CS_N rising right after a write's last edge

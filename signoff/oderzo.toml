@@ -37,7 +37,7 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [sim]
-models = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+models = ["tb/models/sg13g2_io_pads.v"]
 
 [[mode]]
 name = "func"
