@@ -18,10 +18,18 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# fft_engine's views: the routed partition's by default; an early run before
+# routing points these at the abstract of its placed database.
+[vars]
+fft_lef = "build/fft_engine/views/fft_engine.lef"
+fft_slow = "build/fft_engine/views/fft_engine.slow.lib"
+fft_typ = "build/fft_engine/views/fft_engine.typ.lib"
+fft_fast = "build/fft_engine/views/fft_engine.fast.lib"
+
 [[macro]]
 name = "fft_engine"
-lef = "build/fft_engine/views/fft_engine.lef"
-lib = { slow = "build/fft_engine/views/fft_engine.slow.lib", typical = "build/fft_engine/views/fft_engine.typ.lib", fast = "build/fft_engine/views/fft_engine.fast.lib" }
+lef = "$fft_lef"
+lib = { slow = "$fft_slow", typical = "$fft_typ", fast = "$fft_fast" }
 
 # The pad cells' Liberty joins each corner's cells.
 [[corner]]

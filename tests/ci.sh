@@ -34,8 +34,8 @@ step model_r1 python3 model/r1_check.py
 step model_r1_bad_map rejects python3 model/r1_check.py --map bit0
 step model_units python3 -m unittest discover -s model/tests
 step model_cases python3 model/run_case.py tests/cases/workload_4ms tests/cases/bin_1ms \
-  tests/cases/bin_2ms tests/cases/bin_3ms tests/cases/multi_5bins tests/cases/saturation \
-  tests/cases/coh_sat
+  tests/cases/bin_2ms tests/cases/bin_3ms tests/cases/multi_5bins tests/cases/multi_1ms \
+  tests/cases/saturation tests/cases/coh_sat
 
 # specification's function checks at both levels
 step signoff_fft_engine_function signoff run signoff/fft_engine.toml \
@@ -52,9 +52,14 @@ step floorplan_check_bad rejects make check-def LEVEL=fft_engine \
 step early_fft_engine signoff run signoff/fft_engine.toml \
   --early build/fft_engine/3_place.def --out build/ci/early.fft_engine
 
-# chip: synthesis and early sign-off on its netlist
+# chip: synthesis and early sign-off on its netlist, with fft_engine timed by
+# the abstract of its placed database
 step synth_oderzo make synth-oderzo
 step early_oderzo signoff run signoff/oderzo.toml \
+  -D fft_lef=build/oderzo/fft_engine_abstract.lef \
+  -D fft_slow=build/oderzo/fft_engine_abstract.lib \
+  -D fft_typ=build/oderzo/fft_engine_abstract_typ.lib \
+  -D fft_fast=build/oderzo/fft_engine_abstract_fast.lib \
   --early build/oderzo/1_synth.v --out build/ci/early.oderzo
 
 # structural rule of the SRAM pin registers, and its bad case
