@@ -37,6 +37,11 @@ $(1)-$(2):
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_target,$(stage),$(level)))))
 
+# every level to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	tests/signoff.sh
+
 else
 
 include flow/$(LEVEL)/config.mk
@@ -201,6 +206,8 @@ ANTENNA_MARGIN ?= 10
 FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 SPEF_CAPACITANCE_SCALE ?= slow 1.12 typ 1.0 fast 0.88
 PYTHON_EXE ?= python3
+# views for a level above; the chip has none
+LEVEL_VIEWS ?= 1
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
@@ -220,13 +227,14 @@ FINAL_INPUTS = flow/scripts/finish.tcl $(PNR_COMMON) $(TIMING_INPUTS) $(KIT_INPU
 	$(LIB_TYP) $(MACRO_LIBS_TYP)
 FINAL_SETTINGS = $(SPEF_CAPACITANCE_SCALE)
 VIEWS_INPUTS = flow/scripts/views.tcl $(PNR_COMMON) $(SDC_FUNC) $(LIB_TYP) $(MACRO_LIBS_TYP) $(LIB_FAST) $(MACRO_LIBS_FAST)
-GDS_INPUTS = flow/scripts/gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP)
+GDS_INPUTS = flow/scripts/gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP) \
+	$(if $(filter 1,$(SEAL_RING)),$(SEAL_RING_SCRIPT) $(METAL_FILL_SCRIPT))
 
 .PHONY: cts route finish signoff
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(VIEWS)/$(TOP).lef \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).lib) $(REPORTS)/6_final.png
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(REPORTS)/6_final.png \
+	$(if $(filter 1,$(LEVEL_VIEWS)),$(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).lib))
 
 # clock tree and repair at the slow and fast corners
 $(BUILD)/4_cts.key: $(BUILD)/3_place.key FORCE
@@ -262,8 +270,23 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).slow.lib
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
 	$(call write_key,$(GDS_INPUTS),,$(BUILD)/6_final.key)
 
+# At the chip (SEAL_RING = 1) the seal ring follows at the die's outline, then
+# metal fill inside it. The kit's seal ring script draws its width upright and
+# its height across, so it gets the die's height as width.
+SEAL_RING ?= 0
+METAL_FILL_ARGS ?= -rd no_activ
+DIE_SIZE = awk '/^DIEAREA/ {print "-rd width=" $$8 / 1000 " -rd height=" $$7 / 1000; exit}' $(BUILD)/6_final.def
+
 $(BUILD)/6_final.gds: $(BUILD)/6_gds.key | $(BUILD)/6_final.odb
 	$(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(LOGS)/6_gds.log
+ifeq ($(SEAL_RING),1)
+	mv -f $@ $(BUILD)/6_final.merged.gds
+	$(LAYOUT_RUN) -r $(SEAL_RING_SCRIPT) -rd input=$(BUILD)/6_final.merged.gds \
+	  -rd output=$(BUILD)/6_final.sealed.gds $$($(DIE_SIZE)) 2>&1 | tee -a $(LOGS)/6_gds.log
+	$(LAYOUT_RUN) -r $(METAL_FILL_SCRIPT) -rd output_file=$@.tmp.gds $(METAL_FILL_ARGS) \
+	  $(BUILD)/6_final.sealed.gds 2>&1 | tee -a $(LOGS)/6_gds.log
+	mv -f $@.tmp.gds $@
+endif
 
 # picture of the routed layout
 $(BUILD)/6_picture.key: $(BUILD)/6_final.key FORCE

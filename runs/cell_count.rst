@@ -42,7 +42,9 @@ The ``oderzo_core`` syntheses without a clock gave 24,208 cells at 14, 23,208
 at 13 and 22,439 at 12, the differences used above. Macros and pads (59 cells)
 do not change the choice.
 
-``FFT_W`` is therefore 13. The reference model finds the planted satellites of
+``FFT_W`` is therefore 13. The flow's own syntheses at 13 then gave 23,319
+cells at the chip and 7,979 in ``fft_engine``, 31,298 together (31,239 without
+the pads and SRAMs). The reference model finds the planted satellites of
 every search case at 13 with the reset scale settings, and the crafted
 saturation cases were rebuilt for 13.
 

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Full sign-off: rebuilds each level to GDS, runs the sign-off command on it,
+# then the project's own checks. Every step runs; the closing line counts them.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff-logs
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/signoff-logs/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/        /'
+  fi
+}
+
+# partition first, then the chip that uses its views
+step signoff_fft_engine make signoff-fft_engine
+step signoff_oderzo make signoff-oderzo
+
+# the project's own checks
+step scan_sim_fft_engine make scan-sim-fft_engine
+step scan_sim_oderzo make scan-sim-oderzo
+step scan_sim_broken_fft_engine make scan-sim-broken-fft_engine
+step signoff_scripts make signoff-scripts
+step signoff_scripts_bad_inputs make signoff-scripts-test
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
