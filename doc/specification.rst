@@ -556,7 +556,8 @@ Test mode and scan
 
 TEST_MODE high clocks the ``fe_clk`` and ``sclk`` registers from CORE_CLK
 through clock multiplexers behind a wrapper, and takes every reset from RST_N
-directly. Scan uses four chains, SCAN_IN[3:0] to SCAN_OUT[3:0], balanced within
+directly. The SPI frame logic is then reset by RST_N alone, not by CS_N, and
+shifts on CORE_CLK from the first rising edge after RST_N rises. Scan uses four chains, SCAN_IN[3:0] to SCAN_OUT[3:0], balanced within
 2%, each with a segment inside ``fft_engine``, whose scan ports are declared in
 its RTL. Shift runs at 25 MHz with TEST_MODE and SCAN_EN high. Every clock gate
 is an sg13g2_slgcp_1 behind a wrapper, with its test enable on SCAN_EN. In the
@@ -596,8 +597,8 @@ and scan enable.
      - one pair per cycle, from the registers that would otherwise feed the
        write-back
 
-The two lanes of ``ld_`` and of ``rd_`` must address different banks in one
-cycle, and ``ld_`` and ``rd_`` together must address four different banks. The
+``rd_data`` and ``fo_data`` are 0 in a cycle whose valid bit is low. The two
+lanes of ``ld_`` and of ``rd_`` must address different banks in one cycle, and ``ld_`` and ``rd_`` together must address four different banks. The
 load, read and twiddle ports are used only while ``fft_busy`` is low. The RTL
 asserts each of these rules.
 

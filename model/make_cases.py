@@ -26,16 +26,17 @@ class Planted:
     """A satellite in the capture and the assistance slot that searches it.
 
     `flags` are the R0 flags that the slot must show: FFT_OVF, COH_SAT and
-    CODE_SAT, in that order.
+    CODE_SAT, in that order. `spacing` is the slot's bin spacing in Hz.
     """
 
     def __init__(self, slot, satellite, bin_offset=0.0, best_bin=0, start=0,
-                 flags=(0, 0, 0)):
+                 flags=(0, 0, 0), spacing=BIN_SPACING):
         self.slot = slot
         self.satellite = satellite
         self.prn = satellite.prn
         self.best_bin = best_bin
-        self.first_doppler = satellite.doppler + bin_offset - best_bin * BIN_SPACING
+        self.spacing = spacing
+        self.first_doppler = satellite.doppler + bin_offset - best_bin * spacing
         self.doppler_rate = satellite.doppler_rate
         self.step = satellite.step()
         self.start = start
@@ -58,6 +59,7 @@ class SquareWave:
         self.cycles = cycles
         self.inverted_from_ms = inverted_from_ms
         self.best_bin = 0
+        self.spacing = BIN_SPACING
         self.first_doppler = 0.0
         self.doppler_rate = 0.0
         self.step = step
@@ -72,8 +74,11 @@ class SquareWave:
 
 
 class Case:
+    """One search. `echoes` are further signals in the capture that no slot
+    is planted for, such as delayed copies of a planted satellite."""
+
     def __init__(self, name, description, cap_ms, coh_ms, nbins, planted, seed,
-                 scale_code=SCALE_CODE, start=0, scale_inv=SCALE_INV):
+                 scale_code=SCALE_CODE, start=0, scale_inv=SCALE_INV, echoes=()):
         self.name = name
         self.description = description
         self.cap_ms = cap_ms
@@ -84,6 +89,7 @@ class Case:
         self.scale_code = scale_code
         self.scale_inv = scale_inv
         self.start = start
+        self.echoes = list(echoes)
 
 
 Sat = gen_capture.Satellite
@@ -118,6 +124,19 @@ CASES_LIST = [
           Planted(5, Sat(27, 1900.7, -2600.0, 46.0, doppler_rate=-0.6), bin_offset=-20.0,
                   best_bin=1)],
          seed=105),
+    Case("multi_1ms",
+         "Two satellites over two 1 ms bins 500 Hz apart, best bins 1 and 0. Slot "
+         "2's satellite comes with two echoes one point early and one point late, so "
+         "the four points within two of its peak are the strongest after it, and its "
+         "second peak is the last entry of the search list.",
+         1, 1, 2,
+         [Planted(2, Sat(9, 701.0, 1700.0, 52.0, carrier_phase=0.3), bin_offset=25.0,
+                  best_bin=1, spacing=500.0),
+          Planted(4, Sat(17, 1500.0, -900.0, 48.0), bin_offset=-15.0, best_bin=0,
+                  spacing=500.0)],
+         seed=107,
+         echoes=[Sat(9, 700.0, 1700.0, 52.0, carrier_phase=0.3),
+                 Sat(9, 702.0, 1700.0, 52.0, carrier_phase=0.3)]),
     Case("saturation",
          "Saturation flags over one 1 ms bin: with SCALE_INV 0x780 a 60 dB-Hz "
          "satellite overflows its inverse transform, SCALE_CODE 0x005 saturates the CODE store of PRN 25 and "
@@ -130,10 +149,10 @@ CASES_LIST = [
          seed=106, scale_code=0x005, scale_inv=0x780),
     Case("coh_sat",
          "COH_SAT alone: a square wave of 123 cycles per 2048 samples on I and Q, "
-         "negated in the last ms, searched for PRN 24 over one 4 ms bin at a STEP of "
-         "one sample per point.",
+         "negated in the last ms, searched for PRN 24 in slot 7 over one 4 ms bin "
+         "at a STEP of one sample per point.",
          4, 4, 1,
-         [SquareWave(0, 24, 123, 3, flags=(0, 1, 0))],
+         [SquareWave(7, 24, 123, 3, flags=(0, 1, 0))],
          seed=None),
 ]
 
@@ -145,7 +164,7 @@ def build(case):
     assist = [0] * (chain.SATELLITES * chain.ASSIST_WORDS)
     for planted in case.planted:
         words = gen_capture.assist_words(planted.prn, planted.step,
-                                         planted.first_doppler, BIN_SPACING,
+                                         planted.first_doppler, planted.spacing,
                                          planted.doppler_rate, planted.start)
         first = planted.slot * chain.ASSIST_WORDS
         assist[first:first + chain.ASSIST_WORDS] = words
@@ -153,8 +172,9 @@ def build(case):
     if waves:
         samples = waves[0].samples(case.cap_ms)
     else:
-        samples = gen_capture.make_samples([planted.satellite for planted in case.planted],
-                                           case.cap_ms, start=case.start, seed=case.seed)
+        signals = [planted.satellite for planted in case.planted] + case.echoes
+        samples = gen_capture.make_samples(signals, case.cap_ms, start=case.start,
+                                           seed=case.seed)
     outcome = chain.run_search(settings, twiddle, assist, samples)
     return settings, twiddle, assist, samples, outcome
 
@@ -184,10 +204,12 @@ def square_wave_figures(wave, settings, twiddle, samples, bin_index):
 
 
 def describe(case, outcome, settings, twiddle, samples):
+    spacing = " and ".join(f"{value:g}" for value in sorted({planted.spacing
+                                                            for planted in case.planted}))
     lines = [f"CAP_MS {case.cap_ms}, COH_MS {case.coh_ms}, NBINS {case.nbins}, "
              f"FFT_W {FFT_W}, SCALE_FWD {settings.scale_fwd:#05x}, SCALE_INV "
              f"{settings.scale_inv:#05x}, SCALE_CODE {settings.scale_code:#05x}, "
-             f"bin spacing {BIN_SPACING:g} Hz"
+             f"bin spacing {spacing} Hz"
              + (f", seed {case.seed}." if case.seed is not None else ".")]
     satellites = [planted for planted in case.planted if isinstance(planted, Planted)]
     waves = [planted for planted in case.planted if isinstance(planted, SquareWave)]
@@ -201,6 +223,10 @@ def describe(case, outcome, settings, twiddle, samples):
                      f"{satellite.doppler_rate:g} Hz/s, code Doppler "
                      f"{satellite.code_doppler:.3e}, C/N0 {satellite.cn0_dbhz:g} dB-Hz, "
                      f"first bin {planted.first_doppler:g} Hz, START {planted.start}")
+    for echo in case.echoes:
+        lines.append(f"  echo, in no slot: PRN {echo.prn}, code phase {echo.code_phase:g}, "
+                     f"Doppler {echo.doppler:g} Hz, carrier phase {echo.carrier_phase:g} "
+                     f"rad, C/N0 {echo.cn0_dbhz:g} dB-Hz")
     for wave in waves:
         lines += square_wave_notes(wave, settings, twiddle, samples)
     if any(any(planted.flags) for planted in satellites):
@@ -230,7 +256,7 @@ def flag_sources(satellites, settings, twiddle, samples):
         flags = chain.Flags()
         largest = 0
         assist = chain.Assistance(gen_capture.assist_words(
-            planted.prn, planted.step, planted.first_doppler, BIN_SPACING,
+            planted.prn, planted.step, planted.first_doppler, planted.spacing,
             planted.doppler_rate, planted.start))
         for bin_index in range(settings.nbins):
             points_re, points_im = chain.resample(samples, written, settings.coh_ms,

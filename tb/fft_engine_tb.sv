@@ -175,6 +175,14 @@ module fft_engine_tb;
     return {parity11(a), a[10]};
   endfunction
 
+  // a with bit 10 and bit 0 changed so that it lies in bank b
+  function automatic int addr_in_bank(input int a, input int b);
+    int r;
+    r = (a & 11'h3FF) | (b[0] ? 11'h400 : 11'h000);
+    if (bank_of(r) != b) r = r ^ 1;
+    return r;
+  endfunction
+
   // octant unit
   function automatic void octant(input int k, output int c, output int s);
     if (k < 256) begin
@@ -824,6 +832,51 @@ module fft_engine_tb;
     rd_en = 2'b00;
     ld_en = 2'b00;
     tick(RD_DUE + 2);
+    check_image();
+    // two reads and two loads per cycle on four different banks, each at a row
+    // of its own, so that no bank can take a word meant for another
+    begin
+      int recent[$];
+      for (int i = 0; i < 512; i++) begin
+        int banks[4];
+        int a[4];
+        rd_exp_t e;
+        for (int k = 0; k < 4; k++) banks[k] = k;
+        banks.shuffle();
+        for (int k = 0; k < 4; k++) begin
+          do a[k] = addr_in_bank($urandom_range(2047, 0), banks[k]);
+          while (k < 2 && a[k] inside {recent});
+        end
+        rd_en = 2'b11;
+        rd_addr0 = a[0];
+        rd_addr1 = a[1];
+        for (int k = 0; k < 2; k++) begin
+          e.due = cyc + RD_DUE;
+          e.lane = k;
+          e.addr = a[k];
+          e.re = mem_re[a[k]];
+          e.im = mem_im[a[k]];
+          rd_q.push_back(e);
+        end
+        ld_en = i[2] ? 2'b11 : (i[0] ? 2'b10 : 2'b01);
+        for (int k = 2; k < 4; k++) begin
+          if (ld_en[k - 2]) begin
+            mem_re[a[k]] = $urandom_range(255, 0) - 128;
+            mem_im[a[k]] = $urandom_range(255, 0) - 128;
+            recent.push_back(a[k]);
+          end
+        end
+        ld_addr0 = a[2];
+        ld_addr1 = a[3];
+        ld_data0 = ld_en[0] ? pack(mem_re[a[2]], mem_im[a[2]]) : $urandom;
+        ld_data1 = ld_en[1] ? pack(mem_re[a[3]], mem_im[a[3]]) : $urandom;
+        tick();
+        while (recent.size() > 2 * LD_TO_RD) void'(recent.pop_front());
+      end
+      rd_en = 2'b00;
+      ld_en = 2'b00;
+      tick(RD_DUE + 2);
+    end
     check_image();
     // back-to-back transforms: start in the cycle after done
     transform(1'b0, 1'b0, 11'h7FF, cycles);

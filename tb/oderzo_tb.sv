@@ -1075,6 +1075,14 @@ module oderzo_tb;
     expect_reg(A_CONFIG, 32'h7F, 32'hFFFF_FFFF, "CONFIG all ones");
     reg_write(A_CONFIG, 32'h0001_0035);
     expect_reg(A_CONFIG, 32'h35, 32'hFFFF_FFFF, "CONFIG with FE_FORMAT");
+    // CONFIG keeps its value through reads of it and accesses to other addresses
+    reg_write(A_SCALE_INV, 32'h7F0);
+    expect_reg(A_CONFIG, 32'h35, 32'hFFFF_FFFF, "CONFIG read after a SCALE_INV write");
+    expect_reg(A_CONFIG, 32'h35, 32'hFFFF_FFFF, "CONFIG read again");
+    reg_write(A_ASSIST + 1, 32'h0000_0070);
+    reg_write(12'h011, 32'hFFFF_FFFF);
+    read_burst(A_RESULT + 1, 1);
+    expect_reg(A_CONFIG, 32'h35, 32'hFFFF_FFFF, "CONFIG after writes to 0x201 and 0x011");
     for (int i = 0; i < 3; i++) begin
       reg_write(A_SCALE_FWD + i, 32'hFFFF_FFFF);
       expect_reg(A_SCALE_FWD + i, 32'h7FF, 32'hFFFF_FFFF, "scale all ones");
@@ -1282,6 +1290,78 @@ module oderzo_tb;
     fe_start();
     calibrate();
     quick_capture_check("capture after minimum RST_N with FE_CLK running");
+    capture_pin_levels();
+    test_mode_capture();
+  endtask
+
+  // only a rising edge of CAPTURE requests a capture: not its high level, not its fall
+  task automatic capture_pin_levels();
+    logic [31:0] s;
+    reg_write(A_CONFIG, 32'h0);
+    reg_write(A_STATUS, STICKY);
+    CAPTURE = 1'b1;
+    #(3000.0);
+    read_status(s);
+    if (s[S_CAP_BUSY] !== 1'b1 || s[S_CAP_REFUSED] !== 1'b0) fail($sformatf("CAPTURE held high: STATUS %h", s));
+    reg_write(A_CONTROL, C_ABORT);
+    #(2000.0);
+    read_status(s);
+    if (s[S_CAP_BUSY] !== 1'b0 || s[S_CAP_REFUSED] !== 1'b0) fail($sformatf("CAPTURE still high after ABORT: STATUS %h", s));
+    CAPTURE = 1'b0;
+    #(200.0);
+    read_status(s);
+    if (s[S_CAP_BUSY] !== 1'b0 || s[S_CAP_REFUSED] !== 1'b0) fail($sformatf("CAPTURE falling: STATUS %h", s));
+    CAPTURE = 1'b1;
+    #(60.0);
+    CAPTURE = 1'b0;
+    #(100.0);
+    read_status(s);
+    if (s[S_CAP_BUSY] !== 1'b1 || s[S_CAP_REFUSED] !== 1'b0) fail($sformatf("CAPTURE pulse after a held level: STATUS %h", s));
+    reg_write(A_CONTROL, C_ABORT);
+    reg_write(A_STATUS, STICKY);
+  endtask
+
+  // TEST_MODE: the sclk and fe_clk registers run on CORE_CLK and every reset
+  // comes from RST_N. A write frame shifted on CORE_CLK from RST_N's release
+  // sets IRQ_EN.CAP_DONE and FE_EN, and a capture clocked by CORE_CLK must end
+  // with CAP_DONE on IRQ_N.
+  task automatic test_mode_capture();
+    logic [31:0] words[9];
+    logic [15:0] header;
+    realtime t0;
+    header = {4'b1000, A_CONFIG};
+    words = '{32'h0, 32'h0, 32'h0, 32'h2, 32'h0, 32'h0, SCALE_INV_RESET, SCALE_CODE_RESET, 32'h1};
+    RST_N = 1'b0;
+    CS_N = 1'b0;
+    SCLK = 1'b0;
+    MOSI = 1'b0;
+    TEST_MODE = 1'b1;
+    #(1000.0);
+    @(negedge CORE_CLK);
+    RST_N = 1'b1;
+    MOSI = header[15];
+    for (int i = 1; i < 16 + 32 * 9; i++) begin
+      @(negedge CORE_CLK);
+      MOSI = i < 16 ? header[15 - i] : words[(i - 16) / 32][31 - ((i - 16) % 32)];
+    end
+    @(negedge CORE_CLK);
+    MOSI = 1'b0;
+    repeat (12) @(negedge CORE_CLK);
+    if (FE_EN !== 1'b1) fail("test mode: FE_EN low after FE_CTRL was written on CORE_CLK");
+    if (IRQ_N !== 1'b1) fail("test mode: IRQ_N low before a capture");
+    CAPTURE = 1'b1;
+    #(100.0);
+    CAPTURE = 1'b0;
+    t0 = $realtime;
+    while (IRQ_N !== 1'b0 && $realtime - t0 < 60000.0) #(100.0);
+    if (IRQ_N !== 1'b0) fail("test mode: no CAP_DONE on IRQ_N within 60 us of CAPTURE (512 words at one sample per CORE_CLK)");
+    RST_N = 1'b0;
+    #(10.0);
+    TEST_MODE = 1'b0;
+    CS_N = 1'b1;
+    #(1000.0);
+    RST_N = 1'b1;
+    #(100.0);
   endtask
 
   // a 4 ms capture read back through the CAP window, and the model's saturation cases
@@ -1396,7 +1476,7 @@ module oderzo_tb;
     for (int k = 0; k < 16; k++) if (rbuf[k] !== twid_loaded[240 + k]) fail($sformatf("TWID %0d after RST_N in mid-search: %h", 240 + k, rbuf[k]));
     fe_start();
     calibrate();
-    run_case({cases, "/bin_1ms"}, 1'b0, 1'b1, ok);
+    run_case({cases, "/multi_1ms"}, 1'b0, 1'b1, ok);
   endtask
 
   // watchdog

@@ -201,8 +201,8 @@ class CaseTest(unittest.TestCase):
     def test_coh_sat_case_sets_coh_sat_alone(self):
         case = case_files.read_case(os.path.join(make_cases.CASES, "coh_sat"))
         self.assertEqual(case["status"], chain.STATUS_COH_SAT)
-        self.assertEqual(case["results"][0] >> 28, 0b1010)
-        self.assertEqual(case["results"][chain.RESULT_WORDS:],
+        self.assertEqual(case["results"][7 * chain.RESULT_WORDS] >> 28, 0b1010)
+        self.assertEqual(case["results"][:7 * chain.RESULT_WORDS],
                          [0] * (7 * chain.RESULT_WORDS))
 
     def test_generator_check_fails_on_a_bad_outcome(self):
