@@ -1,0 +1,64 @@
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic at each level. The first chip run (``--only mutants``, RTL of commit
+``e1b45d2``) caught 23 of 30 and 13 of 20, under the bars of 26 and 14. The
+testbench then got the checks below, each seen to catch its mutant, and the run
+on the sharpened benches caught 27 of 30 and 15 of 20 at the chip, and 28 of 30
+and 19 of 20 in ``fft_engine`` (with one and two mutants proved equivalent).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - New check
+   * - CONFIG written by other accesses (``reg_file``)
+     - CONFIG must keep its value across writes and reads of other registers
+   * - CAPTURE edge detection (``sequencer``)
+     - CAPTURE held high, an ABORT while high, its fall and a pulse: only rising
+       edges capture
+   * - test-mode clock multiplexer
+     - a run with TEST_MODE high in which an SPI frame on CORE_CLK sets FE_EN and
+       a CAPTURE pulse completes a capture
+   * - bin logic (``sequencer``) and the search list's entries
+     - a case of two satellites and two 1 ms bins whose second peak is the list's
+       sixth entry
+   * - the per-satellite COH_SAT flag (``result_file``)
+     - the coh_sat case in satellite slot 7
+   * - ``fft_engine`` bank port selection
+     - loads and reads on four banks at random rows
+
+These survivors change no output that the specification defines, so no test at
+the pins can catch them. They stay as survivors and are listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no output changes
+   * - ``fe_sampler`` sample counter bit 1 inverted
+     - the counter runs 2, 1, 0, 3, 6, 5, 4, 7 and still completes a word on the
+       same edge, with the same words
+   * - resampler pipeline flag with no reset
+     - CORE_CLK runs through RST_N, so the flag takes its neighbour's reset value
+       at the first edge; at worst one write lands in FFT words that every search
+       loads again before reading
+   * - twiddle table output register with no reset
+     - it follows the table every cycle, and the host reads it three cycles
+       after its own request
+   * - resampler load valid not cleared by the soft reset
+     - the extra cycle falls inside the clear, during which ``fft_engine`` drops
+       every load
+   * - search's second index loaded every cycle
+     - the list does not change between the final result and the result write
+   * - sequencer bin bit 0 during the code transform
+     - the bin is set to 0 on leaving that state, before it is read
+   * - bin cycle counter not stopped by the soft reset
+     - it is loaded again at the first capture read of every bin
+   * - code unit's generator count with no reset
+     - every start loads it, and the load bus is gated by its valid bit
+   * - ``fft_engine`` stream flag with no reset
+     - every start loads it, and it is read only during a transform
+   * - ``fft_engine`` bank 3 read enable stuck on
+     - only the SRAM's pins and reads that no output uses change
