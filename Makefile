@@ -13,7 +13,7 @@ include tools/sim.mk
 
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 STAGES := synth floorplan place reports picture check check-def ci early cts route finish signoff clean
-STAGES += equivalence equivalence-synth equivalence-mutant
+STAGES += equivalence equivalence-synth equivalence-mutant doc-picture
 STAGES += scan-sim scan-sim-broken
 
 .PHONY: all help
@@ -287,6 +287,14 @@ ifeq ($(SEAL_RING),1)
 	  $(BUILD)/6_final.sealed.gds 2>&1 | tee -a $(LOGS)/6_gds.log
 	mv -f $@.tmp.gds $@
 endif
+
+# the routed layout's picture for the documents, small enough to commit
+DOC_PICTURE_RESOLUTION ?= 2.5
+.PHONY: doc-picture
+doc-picture:
+	@mkdir -p doc/images
+	STAGE=6_final PICTURE_RESOLUTION=$(DOC_PICTURE_RESOLUTION) PICTURE_FILE=doc/images/$(LEVEL).png \
+	  $(VIEW_RUN) -log $(LOGS)/6_doc_picture.log flow/scripts/picture.tcl > /dev/null
 
 # picture of the routed layout
 $(BUILD)/6_picture.key: $(BUILD)/6_final.key FORCE

@@ -7,6 +7,14 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(BUILD)/$::env(STAGE).def
 
-# cells and macros without the supply straps
-save_image -resolution 1.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(BUILD)/reports/$::env(STAGE).png
+# cells and macros without the supply straps; um per pixel and the file may be set
+set resolution 1.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+set picture $::env(BUILD)/reports/$::env(STAGE).png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set picture $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $picture
