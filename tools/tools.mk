@@ -19,6 +19,9 @@ PNR_ROUTE_RUN = $(PNR) -exit -no_splash -no_init -threads $(ROUTE_THREADS)
 VIEW = openroad
 VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW) -exit -no_splash -no_init -threads $(THREADS)
 
+# layout scripts of the kit (seal ring, fill) in the open layout tool
+LAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
 # simulation and equivalence
 SIM = poppy
 SIM_RUN = $(SIM) sim
