@@ -29,3 +29,8 @@ macro_lib_typ = $(or $(call macro_view,lib/$(1)_typ_1p20V_25C.lib),$(EXTRA_LIB_T
 CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 macro_gds = $(or $(call macro_view,gds/$(1).gds),$(EXTRA_GDS_$(1)))
+
+# the kit's KLayout set-up, and its seal ring and metal fill scripts
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING_SCRIPT = $(KIT_KLAYOUT)/tech/scripts/sealring.py
+METAL_FILL_SCRIPT = $(KIT_KLAYOUT)/tech/scripts/filler.py

@@ -11,8 +11,11 @@ are propagated, setup is at the slow corner and hold is the worse of the slow
 and fast corners (1.32 V, -40 C). A routed run gives slack on extracted
 parasitics, overflow against the full capacity, the router's violation count as
 DRC, and area after routing without fill.
-The chip's rows time fft_engine by an abstract of its placed database, so their
-figures are estimates.
+The chip's rows up to ``oderzo_place_5`` time fft_engine by an abstract of its
+placed database, so their figures are estimates. From ``oderzo_place_6`` on they
+use the timing models that the partition's flow writes from its routed layout,
+and a routed chip row gives the functional mode; the shift mode's figures are in
+its record.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +150,43 @@ figures are estimates.
      - not routed
      - 501,529
      - 52.7%
+   * - ``oderzo_place_6``
+     - oderzo
+     - place
+     - +0.778
+     - 0
+     - -0.521
+     - 0
+     - not routed
+     - 502,041
+     - 52.8%
+   * - ``oderzo_cts_1``
+     - oderzo
+     - cts
+     - +1.398
+     - 0
+     - +0.097
+     - not routed
+     - not routed
+     - 512,149
+     - 53.9%
+   * - ``oderzo_route_1``
+     - oderzo
+     - finish (GDS)
+     - +1.453
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 514,546
+     - 54.1%
+   * - ``oderzo_route_2``
+     - oderzo
+     - finish (GDS)
+     - +1.156
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 522,636
+     - 55.0%

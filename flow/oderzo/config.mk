@@ -94,3 +94,32 @@ PLACE_DENSITY = 0.62
 # no setup gain (run record "oderzo, placement without the placer's own
 # repair"), so repair_design after it does the buffering.
 PLACE_TIMING_REPAIR = 0
+
+# Clock tree: clusters within the fanout limit of 8. fft_engine's clock pin
+# is a sink that the tree clocks early by the latency in its timing model.
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUF_DISTANCE = 160
+CTS_MAX_SKEW = 0.15
+
+# SRAM clock pins on the register tree, this much ahead of their pin
+# registers at the slow corner, so that the SRAMs' hold time (0.84 ns) is met
+# by the clock instead of hold buffers on every input
+SRAM_CLOCK_ADVANCE = 0.7
+
+# repair aims; hold into the SRAMs needs the 0.1 ns
+SETUP_SLACK_MARGIN = 0.05
+HOLD_SLACK_MARGIN = 0.1
+
+# global route room: Metal2 and Metal3 carry the pin access
+ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ANTENNA_MARGIN = 10
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# the partition's layout for the GDS merge
+EXTRA_GDS_fft_engine = build/fft_engine/6_final.gds
+
+# the chip's GDS gets the seal ring at the die's outline, and metal fill;
+# no level above reads timing views of the chip
+SEAL_RING = 1
+LEVEL_VIEWS = 0

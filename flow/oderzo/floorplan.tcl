@@ -84,11 +84,14 @@ set core_w [up [tcl::mathfunc::max [expr {sqrt($core_area)}] $north_row $south_r
 set core_h [up [tcl::mathfunc::max [expr {$core_area / $core_w}] $west_column $middle_column] $row_height]
 
 # Die size. From the core edge outwards each side holds the core ring and its
-# gap, the pad cell, the bond pad outside it and the seal ring.
+# gap, the pad cell, the bond pad outside it and the seal ring. The kit's seal
+# ring reaches 36.4 um in from the die's edge, and a bond pad keeps 25 um from
+# it (Pad.dR, the distance that the rules recommend for wire bonding), so the
+# bond pads start 62 um in.
 set ring_and_gap 35.0
 set pad_depth 180.0
 set bond_pad 70.0
-set seal_ring 40.0
+set seal_ring 62.0
 set margin [expr {$ring_and_gap + $pad_depth + $bond_pad + $seal_ring}]
 set core_x [up $margin $site_width]
 set core_y [up $margin $row_height]

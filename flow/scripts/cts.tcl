@@ -13,13 +13,17 @@ estimate_parasitics -placement
 
 # The tree builder would give the SRAMs a tree of their own, clocked apart from
 # the registers that drive and capture their pins. Their clock pins leave the
-# clock net now and join the register tree afterwards.
+# clock net now and join the register tree afterwards. The clock net is the
+# port's, or behind a pad the pad's core side. A hardened partition stays on it
+# as a sink, which the tree clocks early by the latency that its timing model
+# gives.
 set sram_clock_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    set net [[$::block findBTerm [get_full_name $source]] getNet]
+    set net [[lindex [core_pin_of_port [get_full_name $source]] 1] getNet]
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [lsearch -exact $::env(SYNTH_BLACKBOXES) [$master getName]] < 0} {
         lappend sram_clock_pins $iterm
       }
     }
@@ -84,7 +88,8 @@ set advance $::env(SRAM_CLOCK_ADVANCE)
 foreach sram_pin $sram_clock_pins {
   set sram [$sram_pin getInst]
 
-  # the leaf of the registers that drive the SRAM's pins
+  # the leaf of the registers that drive the SRAM's pins, behind the buffers
+  # that placement put on pins shared by two SRAMs
   set leaf NULL
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
@@ -92,6 +97,9 @@ foreach sram_pin $sram_clock_pins {
       continue
     }
     set driver [driver_of $net]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
     if {$driver ne "NULL" && [string match sg13g2_sdfrbp* [[[$driver getInst] getMaster] getName]]} {
       set leaf [[[$driver getInst] findITerm CLK] getNet]
       break
@@ -134,39 +142,34 @@ foreach sram_pin $sram_clock_pins {
 }
 
 # Port budgets count from the tree's mean arrival once it is built, so the
-# constraints are read again.
+# constraints are read again. The shift mode, which leaves scan_en free, joins
+# the functional one here, so that the scan paths get hold repair too.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
-set before [timing_figures func]
+set before [concat [timing_figures func] [timing_figures shift]]
 
-# functional mode, setup then hold
+# both modes, setup then hold
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# Shift mode leaves scan_en free, so the scan paths get hold repair too.
-unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-read_sdc $::env(SDC_SHIFT)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+set func_figures [timing_figures func]
 set shift_figures [timing_figures shift]
 
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set func_figures [timing_figures func]
-
 report_clock_skew -digits 3 > $::reports/4_cts.skew.rpt
-report_checks -path_delay max -group_path_count 10 -digits 3 > $::reports/4_cts.func.setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $::reports/4_cts.func.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/4_cts.func.drv.rpt
+foreach mode {func shift} {
+  foreach corner $::corners {
+    report_checks -path_delay max -scene [scene_name $mode $corner] -group_path_count 10 -digits 3 \
+      > $::reports/4_cts.$mode.$corner.setup.rpt
+    report_checks -path_delay min -scene [scene_name $mode $corner] -group_path_count 10 -digits 3 \
+      > $::reports/4_cts.$mode.$corner.hold.rpt
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/4_cts.drv.rpt
 
 set clock_cells 0
 foreach net [$::block getNets] {

@@ -3,8 +3,11 @@
 
 proc timing_figures {mode} {
   set figures {}
-  foreach corner [lmap scene [sta::scenes] {$scene name}] {
-    set scene [sta::find_scene $corner]
+  foreach scene [sta::scenes] {
+    if {[sta::scene_mode_name $scene] ne $mode} {
+      continue
+    }
+    set corner [string map [list ${mode}_ {}] [$scene name]]
     foreach {check side} {setup max hold min} {
       set wns [sta::worst_slack_scene $scene $side]
       set tns [sta::total_negative_slack_scene_cmd $scene $side]
@@ -13,6 +16,31 @@ proc timing_figures {mode} {
     }
   }
   return $figures
+}
+
+# Both modes in one session, each with its constraints alone: the functional
+# mode on the stage's corners, and the shift mode, with scan_en free, on a scene
+# for each of them (shift_slow and so on). Repair then holds both at once, and
+# no constraint of one mode stays behind in the other. The first mode named
+# replaces the one that load.tcl read into, so the functional constraints are
+# read again.
+proc add_shift_mode {} {
+  set_mode func
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc $::env(SDC_SHIFT)
+  set_propagated_clock [all_clocks]
+  foreach corner $::corners {
+    set name [string toupper $corner]
+    define_scene [scene_name shift $corner] -mode shift -liberty [concat $::env(LIB_$name) $::env(MACRO_LIBS_$name)]
+  }
+  set_mode func
+}
+
+# the scene of a mode at a corner
+proc scene_name {mode corner} {
+  expr {$mode eq "func" ? $corner : "${mode}_$corner"}
 }
 
 # cell count and area without fill, and the utilization of the rows
@@ -27,7 +55,7 @@ proc area_figures {} {
   set cell_area 0.0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller]} {
+    if {![$master isCore] || [$master isFiller]} {
       continue
     }
     incr cells

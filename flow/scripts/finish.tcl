@@ -6,7 +6,7 @@ set ::corners {slow fast typ}
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 source flow/scripts/figures.tcl
-set_propagated_clock [all_clocks]
+add_shift_mode
 
 # Database and DEF go out first, since extraction drops the router's patches.
 write_checkpoint_files 6_final
@@ -28,26 +28,23 @@ foreach {corner scale} $::env(SPEF_CAPACITANCE_SCALE) {
   set out [open $::env(BUILD)/6_final.$corner.spef w]
   puts -nonewline $out $scaled
   close $out
-  read_spef -corner $corner $::env(BUILD)/6_final.$corner.spef
+  foreach mode {func shift} {
+    read_spef -corner [scene_name $mode $corner] $::env(BUILD)/6_final.$corner.spef
+  }
 }
 
-# timing in the functional mode, then in shift with scan_en free
+# timing in the functional mode and in shift with scan_en free
 set figures {}
 foreach mode {func shift} {
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-    read_sdc $::env(SDC_SHIFT)
-    set_propagated_clock [all_clocks]
-  }
   lappend figures {*}[timing_figures $mode]
   foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 \
+    report_checks -path_delay max -scene [scene_name $mode $corner] -group_path_count 10 -digits 3 \
       > $::reports/6_final.$mode.$corner.setup.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 \
+    report_checks -path_delay min -scene [scene_name $mode $corner] -group_path_count 10 -digits 3 \
       > $::reports/6_final.$mode.$corner.hold.rpt
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/6_final.$mode.drv.rpt
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/6_final.drv.rpt
 report_clock_skew -digits 3 > $::reports/6_final.skew.rpt
 
 lappend figures {*}[area_figures]

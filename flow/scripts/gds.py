@@ -32,8 +32,51 @@ for name in placed:
     if not name.startswith("VIA"):
         layout.cell(name).clear()
 
+# A hardened partition's GDS holds its own copies of the kit's cells and vias.
+# Its top fills the placed abstract, and a cell that the layout already has by
+# name (a kit cell or a via, whose names give their geometry) is taken as it is.
+partitions = set(os.environ.get("SYNTH_BLACKBOXES", "").split())
+partition_layouts = []
 for path in cell_layouts:
-    layout.read(path)
+    source = db.Layout()
+    source.read(path)
+    if len(source.top_cells()) == 1 and source.top_cells()[0].name in partitions:
+        partition_layouts.append(source)
+    else:
+        layout.read(path)
+
+
+def merge_partition(source):
+    source_top = source.top_cells()[0]
+    if source_top.name not in placed:
+        return
+    targets = {}
+    new_cells = [source_top.cell_index()]
+    for index in source_top.called_cells():
+        cell = source.cell(index)
+        if layout.has_cell(cell.name):
+            existing = layout.cell(cell.name)
+            if existing.bbox() != cell.bbox():
+                sys.exit(f"gds: {source_top.name} has a cell {cell.name} unlike the layout's")
+            targets[index] = existing.cell_index()
+        else:
+            targets[index] = layout.add_cell(cell.name)
+            new_cells.append(index)
+    targets[source_top.cell_index()] = layout.cell(source_top.name).cell_index()
+    for index in new_cells:
+        source_cell = source.cell(index)
+        target_cell = layout.cell(targets[index])
+        for layer in source.layer_indexes():
+            if not source_cell.shapes(layer).is_empty():
+                target_cell.shapes(layout.layer(source.get_info(layer))).insert(source_cell.shapes(layer))
+        for instance in source_cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = targets[array.cell_index]
+            target_cell.insert(array)
+
+
+for source in partition_layouts:
+    merge_partition(source)
 
 # every placed cell now has a layout
 empty = sorted(name for name in placed

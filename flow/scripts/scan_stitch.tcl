@@ -32,6 +32,86 @@ proc serpentine {flops band upward} {
   return $order
 }
 
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the clock's rising edge reaches the flop's clock pin as a fall
+proc falling_edge {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  regexp {\(\S+ \^\) r ---} $text
+}
+
+# A reset pin that a tie cell holds, directly or through buffers and
+# inverters, is no reset.
+proc has_async_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 500} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [[$cell getMaster] isSequential] || ![[$cell getMaster] isCore]} {
+      return 1
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# its own Q within four gates of its D: a register with an enable, or a counter
+proc holds_value {inst} {
+  set q [[$inst findITerm Q] getNet]
+  set frontier [list [[$inst findITerm D] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      if {$net eq $q} {
+        return 1
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {![[$cell getMaster] isCore] || [[$cell getMaster] isSequential]} {
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
 proc q_net {inst} {
   set q [$inst findITerm Q]
   set net [$q getNet]
@@ -99,6 +179,48 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
+  # Falling-edge flops lead the chain. Behind a rising-edge flop one would
+  # only copy it half a period later and add no shift stage of its own.
+  set leading {}
+  set following {}
+  foreach inst $order {
+    if {[lsearch -exact $partitions $inst] < 0 && [falling_edge $inst]} {
+      lappend leading $inst
+    } else {
+      lappend following $inst
+    }
+  }
+  set order [concat $leading $following]
+
+  # The scan output must be known after reset in functional mode, so the chain
+  # ends on a rising-edge flop with an asynchronous reset that holds its value
+  # until written. An SRAM's read register, which loads the SRAM's unknown
+  # output every cycle, and a synchronizer's first stage don't qualify. The
+  # nearest such flop to the end moves there. A segment without a pad at its
+  # end, which feeds a flop of the level above, may end on any flop with a
+  # reset where its slice has none that holds.
+  set end_pin [core_pin_of_port "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  set hold_needs [expr {[lindex $end_pin 0] eq "iterm" ? {1} : {1 0}}]
+  set end_index -1
+  foreach need_hold $hold_needs {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0 && $end_index < 0} {incr index -1} {
+      set inst [lindex $order $index]
+      if {[lsearch -exact $partitions $inst] >= 0 || [lsearch -exact $leading $inst] >= 0} {
+        continue
+      }
+      if {[string match *.stage1* [$inst getName]]} {
+        continue
+      }
+      if {[has_async_reset $inst] && (!$need_hold || [holds_value $inst])} {
+        set end_index $index
+      }
+    }
+  }
+  if {$end_index < 0} {
+    error "chain $chain has no flop with a reset to end on"
+  }
+  set order [concat [lreplace $order $end_index $end_index] [list [lindex $order $end_index]]]
+
   # the chain's ports, behind their pads where the level has pads
   set in_pin [core_pin_of_port "$::env(SCAN_IN_PORT)\[$chain\]"]
   set out_pin [core_pin_of_port "$::env(SCAN_OUT_PORT)\[$chain\]"]
@@ -165,6 +287,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_out connect $previous
   }
   lappend lengths [expr {[llength $order] - [llength $partitions]}]
+  puts "scan_stitch: chain $chain leads with [llength $leading] falling-edge flops, ends on [[lindex $order end] getName]"
 }
 
 # tie cells left without loads
