@@ -228,7 +228,7 @@ FINAL_INPUTS = flow/scripts/finish.tcl $(PNR_COMMON) $(TIMING_INPUTS) $(KIT_INPU
 FINAL_SETTINGS = $(SPEF_CAPACITANCE_SCALE)
 VIEWS_INPUTS = flow/scripts/views.tcl $(PNR_COMMON) $(SDC_FUNC) $(LIB_TYP) $(MACRO_LIBS_TYP) $(LIB_FAST) $(MACRO_LIBS_FAST)
 GDS_INPUTS = flow/scripts/gds.py $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS) $(LAYER_MAP) \
-	$(if $(filter 1,$(SEAL_RING)),$(SEAL_RING_SCRIPT) $(METAL_FILL_SCRIPT))
+	$(if $(filter 1,$(SEAL_RING)),$(SEAL_RING_SCRIPT) $(METAL_FILL_SCRIPT) flow/scripts/fill.py)
 
 .PHONY: cts route finish signoff
 cts: $(BUILD)/4_cts.odb
@@ -272,7 +272,9 @@ $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
 
 # At the chip (SEAL_RING = 1) the seal ring follows at the die's outline, then
 # metal fill inside it. The kit's seal ring script draws its width upright and
-# its height across, so it gets the die's height as width.
+# its height across, so it gets the die's height as width. The kit's Activ and
+# GatPoly fill is too slow at this size, so our own script adds them, and metal
+# fill in the density windows that are still low.
 SEAL_RING ?= 0
 METAL_FILL_ARGS ?= -rd no_activ
 DIE_SIZE = awk '/^DIEAREA/ {print "-rd width=" $$8 / 1000 " -rd height=" $$7 / 1000; exit}' $(BUILD)/6_final.def
@@ -285,7 +287,8 @@ ifeq ($(SEAL_RING),1)
 	  -rd output=$(BUILD)/6_final.sealed.gds $$($(DIE_SIZE)) 2>&1 | tee -a $(LOGS)/6_gds.log
 	$(LAYOUT_RUN) -r $(METAL_FILL_SCRIPT) -rd output_file=$@.tmp.gds $(METAL_FILL_ARGS) \
 	  $(BUILD)/6_final.sealed.gds 2>&1 | tee -a $(LOGS)/6_gds.log
-	mv -f $@.tmp.gds $@
+	$(PYTHON_EXE) flow/scripts/fill.py $@.tmp.gds $@ 2>&1 | tee -a $(LOGS)/6_gds.log
+	rm -f $@.tmp.gds
 endif
 
 # the routed layout's picture for the documents, small enough to commit
