@@ -61,14 +61,14 @@ The last column says what has been run so far, and what has not.
      - critical
      - The floorplan script derives the die from the core as core + 2 x (seal
        ring + bond pad + pad + core ring and gap), about 2.30 mm.
-     - The floorplan script derives the die (2371 x 2147 um around a 1720 x 1497 um core), and the floorplan check holds the placed design to its targets. The chip's DRC has not run yet.
+     - The floorplan script derives the die (2371 x 2147 um around a 1720 x 1497 um core), and the floorplan check holds the placed design to its targets. The chip's whole sign-off DRC finds no rule broken but density, so the die clears pads, bond pads and seal ring.
    * - R7
      - Every output drives 10 pF, over the output pads' Liberty limit of
        2.10 pF (16 mA) and 2.63 pF (30 mA) at the slow corner.
      - major
      - The board load stays 10 pF, within the pads' tables (15 pF), and each
        output pad's outside pin is listed as a macro pin with that reason.
-     - The chip's sign-off configuration lists the seven output pads' outside pins. The electrical check of the chip has not run yet.
+     - The chip's sign-off configuration lists the seven output pads' outside pins. The chip's whole sign-off run holds them to the pads' tables; the electrical check's only misses are two SRAM clock pins.
    * - R8
      - The ``fe_clk`` reset synchronizer needs FE_CLK edges, which may not
        come before FE_EN is set, so a capture could start against a packer
@@ -116,4 +116,4 @@ The last column says what has been run so far, and what has not.
      - major
      - The ``shift`` mode's constraints leave SCAN_EN free, with every
        register on ``core_clk``, so the capture cycle is timed at 40 ns.
-     - The shift mode's constraints leave SCAN_EN free with every register on ``core_clk``. ``fft_engine``'s whole sign-off run times shift at +31.68 ns setup and +0.213 ns hold; the chip's has not run yet.
+     - The shift mode's constraints leave SCAN_EN free with every register on ``core_clk``. Both levels' whole sign-off runs time the shift mode so; at the chip the only setup miss in any mode is one scan path (-2.19 ns, pending).

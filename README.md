@@ -17,27 +17,29 @@ interface [doc/interface.rst](doc/interface.rst) and the review table
 
 ## Targets and results
 
-Figures are at the commit named in each row's run record; `oderzo` figures
-that rest on fft_engine's abstract or on the flow's own timer are estimates
-until the chip's whole sign-off run.
+Figures come from `make signoff` at commit `69ba0ba` (runs/oderzo_signoff_1.rst),
+whose fft_engine run gave SIGNOFF PASS and whose chip run gave SIGNOFF FAIL;
+the placement rows come from the first-milestone runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, slow corner, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +1.455 ns | +1.453 ns (flow) | fft_engine_route_2 (sign-off run), oderzo_route_1 |
-| hold, fast corner, 50 ps | slack >= 0 | +0.061 ns | +0.079 ns (flow) | as above |
-| scan shift at 25 MHz, setup / hold | slack >= 0 | +31.68 / +0.213 ns | +3.458 / +0.079 ns (flow) | as above |
-| placed WNS (first milestone) | >= -0.49 ns | +1.390 ns | +1.142 ns | fft_engine_place_3, oderzo_place_5 |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.026 ns | -2.187 ns (one scan path; otherwise met) | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.066 ns | +0.083 ns | sign-off runs |
+| placed WNS, slow corner | >= -0.49 ns | +1.390 ns | +1.142 ns | fft_engine_place_3, oderzo_place_5 |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
 | 2 ms bin | 40,000 cycles | | 36,961 | bench bins |
 | 1 ms bin (open, R3) | 20,000 cycles | | 24,638 | bench bins |
 | code transform | | | 12,309 | bench workload |
-| eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | from the bench figures |
-| utilization of the area left by macros and halos | 56% | 54.9% (routed) | 54.1% (routed) | fft_engine_route_2, oderzo_route_1 |
-| static IR drop | 1.0% / 2.0% | 0.024% | not run | fft_engine sign-off run |
-| DRC and LVS | clean | clean | not run | fft_engine sign-off run |
-| core / die (um) | near-square, outline at RTL freeze | 973 x 748 / 989 x 764 | 1720 x 1497 / 2371 x 2147 | fft_engine_place_3, oderzo_place_5 |
+| eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | sign-off goals |
+| utilization of the area left by macros and halos | 56% | 55.6% | 54.9% | own check |
+| static IR drop | 1.0% / 2.0%, 3% summed | 0.038% | 0.31% (sum 0.35%) | sign-off runs, own check |
+| grid current, DC limit | 100% | met | 355% on Metal3 (open) | own check |
+| power, workload | | 22.6 mW | 42.2 mW | sign-off runs |
+| DRC / LVS | clean | clean / clean | density only / clean | sign-off runs |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 28, 19 | pass; 27, 15 | sign-off runs, runs/mutants.rst |
+| core / die (um) | near-square, outline at RTL freeze | 973 x 748 / 989 x 764 | 1720 x 1497 / 2415 x 2192 | fft_engine_route_2, oderzo_route_2 |
 
 ## Closed and open
 
@@ -51,16 +53,23 @@ Closed so far:
 - Both levels placed, clock-tree built, routed and streamed to GDS, with
   positive setup and hold slack at the slow and fast corners in both modes
   by the flow's own timing.
-- ``fft_engine``'s whole sign-off run: every layout, timing and electrical
-  check, DRC and LVS pass.
+- ``fft_engine`` is signed off: its whole run gives SIGNOFF PASS.
+- The chip's whole run passes 21 checks, LVS, IR, power, clocks, bench,
+  coverage and mutants among them.
 
 Open:
 
 - The 1 ms bin takes 24,638 cycles against 20,000 per coherent millisecond.
   This conflict within the requirements (design review R3) has no fix within
   the architecture and stays an open item of the throughput check.
-- The chip's whole sign-off run, and the project's checks that read it (flat
-  timing, IR sum, grid current), have not passed yet; see signoff/pending.
+- The chip is not signed off. Its misses stand in signoff/pending with their
+  figures: one scan path 2.19 ns over setup, slew on two SRAM clock pins,
+  crossings not yet listed, pad connections on TopMetal2 (which the locked
+  Metal5 limit forbids and the requirements allow), scan inputs of the
+  partition in the equivalence checks, a gate-level assertion from a random
+  start, the pads' Liberty entries, density (an own fill now passes the
+  density deck on a copy), grid current on Metal3 near the east edge, and the
+  chip's record row.
 - The outline is not frozen: the chip's core is 1.15 times as wide as tall,
   because the north row of macros sets its width.
 - RTL freeze is not declared yet.
