@@ -61,7 +61,7 @@ The last column says what has been run so far, and what has not.
      - critical
      - The floorplan script derives the die from the core as core + 2 x (seal
        ring + bond pad + pad + core ring and gap), about 2.30 mm.
-     - The floorplan script derives the die (2371 x 2147 um around a 1720 x 1497 um core), and the floorplan check holds the placed design to its targets. The chip's whole sign-off DRC finds no rule broken but density, so the die clears pads, bond pads and seal ring.
+     - The floorplan script derives the die (2415 x 2192 um around a 1720 x 1497 um core), and the floorplan check holds the placed design to its targets. The chip's whole sign-off DRC finds no rule broken but density, so the die clears pads, bond pads and seal ring.
    * - R7
      - Every output drives 10 pF, over the output pads' Liberty limit of
        2.10 pF (16 mA) and 2.63 pF (30 mA) at the slow corner.

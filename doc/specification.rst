@@ -683,9 +683,11 @@ netlist, grown 15% for the clock tree, repair and ties, at 56% of the area
 left by macros and their 20 um halos, with the partition counted as a macro.
 The north row of macros (CAP0, ``fft_engine``, CODE0, with 40 um channels for
 the pad signals) sets the width. The die follows from the core as core plus
-2 x (core ring and gap 35 um + pad 180 um + bond pad 70 um + seal ring 40 um),
-that is 325 um per side, which the floorplan script derives (design review R6).
-The first placement gave a core of 1720 x 1497 um and a die of 2371 x 2147 um.
+2 x (core ring and gap 35 um + pad 180 um + bond pad 70 um + seal ring 62 um),
+that is 347 um per side, which the floorplan script derives (design review R6).
+The seal ring's metal reaches 36.4 um in from the die's edge, and the kit asks
+25 um from a bond pad to the seal ring, hence 62 um. The first routed chip has
+a core of 1720 x 1497 um and a die of 2415 x 2192 um.
 The outline is fixed at RTL freeze.
 
 Data flows from the front-end pads on the west through capture, resampler and
