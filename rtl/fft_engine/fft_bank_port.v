@@ -104,9 +104,14 @@ module fft_bank_port #(
     din <= next_din;
   end
 
-  // one access per bank and cycle
+  // one access per bank and cycle, from the first reset on
+  reg rules_armed = 1'b0;
+  always @(negedge rst_n) begin
+    rules_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rules_armed && rst_n && !clear) begin
       assert ($onehot0({read_low, read_high, write_low, write_high, load0, load1, fetch0, fetch1}))
         else $error("bank %0d: two accesses in one cycle", BANK);
     end

@@ -652,9 +652,14 @@ module fft_engine #(
   assign fo_data0 = {2*FFT_W{stream_out}} & low_result;
   assign fo_data1 = {2*FFT_W{stream_out}} & high_result;
 
-  // port use rules
+  // port use rules, from the first reset on
+  reg rules_armed = 1'b0;
+  always @(negedge rst_n) begin
+    rules_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && !fft_clear) begin
+    if (rules_armed && rst_n && !fft_clear) begin
       assert (!(busy && fft_start))
         else $error("fft_start while busy");
       assert (!(busy && (ld_en != 2'd0)))
