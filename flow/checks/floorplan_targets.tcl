@@ -382,6 +382,7 @@ if {$chains > 0} {
   set in_port [setting SCAN_IN_PORT]
   set out_port [setting SCAN_OUT_PORT]
   set segments 0
+  set lockups 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_out [$block findBTerm "$out_port\[$chain\]"]
     if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
@@ -456,6 +457,11 @@ if {$chains > 0} {
         set net [[$inst findITerm SCD] getNet]
       } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set net [[$inst findITerm A] getNet]
+      } elseif {[string match sg13g2_dllrq* $master] && [string match scan_lockup_* [$inst getName]]} {
+        # a lockup latch where the chain changes clock; the scan shift
+        # simulation checks its gate
+        incr lockups
+        set net [[$inst findITerm D] getNet]
       } else {
         lappend bad "chain $chain: passes $master [$inst getName]"
         break
@@ -486,7 +492,10 @@ if {$chains > 0} {
   if {$segments > 0} {
     lappend bad "$segments partition segments on the chains, not counted in their lengths"
   }
-  item scan/chains [expr {[llength $bad] == 1 + ($segments > 0) && $off_chain == 0 && $plain == 0 && [llength $lengths] == $chains}] \
+  if {$lockups > 0} {
+    lappend bad "$lockups lockup latches on the chains"
+  }
+  item scan/chains [expr {[llength $bad] == 1 + ($segments > 0) + ($lockups > 0) && $off_chain == 0 && $plain == 0 && [llength $lengths] == $chains}] \
     "$chains chains of [join $lengths {, }] flops; [join $bad {; }]"
 
   set longest [tcl::mathfunc::max {*}$lengths]

@@ -20,6 +20,9 @@ GRID_TCL = flow/fft_engine/grid.tcl
 # over the scan netlist
 CORE_UTILIZATION = 56
 AREA_GROWTH = 15
+# Outline frozen at RTL freeze: the routed cell area, without fill, of
+# the routed layout that fft_engine's first whole sign-off run judged, in um2
+ROUTED_CELL_AREA = 153505
 MACRO_HALO = 20
 CHANNEL_MIN_HEIGHT = 250
 

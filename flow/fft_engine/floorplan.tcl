@@ -55,7 +55,13 @@ foreach inst [$::block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set routed_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH) / 100.0)}]
+# The routed cell area: once the outline is frozen, the figure of a routed
+# run (ROUTED_CELL_AREA), else the netlist's cells grown by AREA_GROWTH percent.
+if {[info exists ::env(ROUTED_CELL_AREA)] && $::env(ROUTED_CELL_AREA) ne ""} {
+  set routed_area $::env(ROUTED_CELL_AREA)
+} else {
+  set routed_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH) / 100.0)}]
+}
 set free_area [expr {$routed_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 # Macros stand against the core's edges, so only their inner sides carry a halo.

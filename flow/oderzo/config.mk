@@ -68,6 +68,9 @@ GRID_TCL = flow/oderzo/grid.tcl
 # floorplan targets; CAP0 and CAP1, and CODE0 and CODE1, face each other
 CORE_UTILIZATION = 56
 AREA_GROWTH = 15
+# Outline frozen at RTL freeze: the routed cell area, without fill, of
+# the routed layout of the chip's first whole sign-off run (oderzo_signoff_1), in um2
+ROUTED_CELL_AREA = 527032
 MACRO_HALO = 20
 CHANNEL_MIN_HEIGHT = 60
 
@@ -83,9 +86,12 @@ PORT_BUFFERS = 0
 # ports by edge, at their pads, checked after placement
 PIN_SIDES = FE_*:W RST_N:E CAPTURE:E SCLK:E CS_N:E MOSI:E MISO:E IRQ_N:E \
             SCAN_IN*:S TEST_MODE:S CORE_CLK:S SCAN_EN:S SCAN_OUT*:N
-# Each chain takes its fe_clk registers first and its sclk registers last, so
-# that it crosses clocks only where the functional crossings already are.
-SCAN_CLOCK_ORDER = fe_clk core_clk sclk
+# Each chain takes each clock's registers together: those of sclk, whose
+# falling-edge flops lead, or of fe_clk, then its segment in fft_engine and the
+# core_clk registers, ending on a core_clk register. The fe_clk and the sclk
+# registers each fill one chain where they stand, and a lockup latch joins each
+# change of clock.
+SCAN_CLOCK_ORDER = fe_clk sclk core_clk
 
 MIN_ROUTING_LAYER = Metal1
 MAX_ROUTING_LAYER = Metal5

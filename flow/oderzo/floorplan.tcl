@@ -70,18 +70,29 @@ foreach name {cap0 cap1 code0 code1} {
 foreach name {fft coh0 coh1} {
   set macro_area [expr {$macro_area + ([set ${name}_w] + 2 * $halo) * ([set ${name}_h] + $halo)}]
 }
-set routed_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH) / 100.0)}]
+# The routed cell area: once the outline is frozen, the figure of a routed
+# run (ROUTED_CELL_AREA), else the netlist's cells grown by AREA_GROWTH percent.
+if {[info exists ::env(ROUTED_CELL_AREA)] && $::env(ROUTED_CELL_AREA) ne ""} {
+  set routed_area $::env(ROUTED_CELL_AREA)
+} else {
+  set routed_area [expr {$cell_area * (1.0 + $::env(AREA_GROWTH) / 100.0)}]
+}
 set core_area [expr {$macro_area + $routed_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 # Near-square, but at least as wide as the longer macro row with its channels,
-# and as tall as the taller macro column with a pin channel between facing edges.
-set north_row [expr {$cap0_w + $fft_w + $code0_w + 2 * $channel + 4 * $site_width}]
+# and as tall as the taller macro column with a pin channel between facing
+# edges. The north row holds CAP0 and the partition; CODE0 stands on the east
+# edge below the partition's south-east corner, whose pin edge it faces across a
+# pin channel, and faces CODE1 across the code unit's channel, so that the north
+# row is no wider than the south one.
+set north_row [expr {$cap0_w + $fft_w + $channel + 4 * $site_width}]
 set south_row [expr {$cap1_w + $coh0_w + $coh1_w + $code1_w + 3 * $channel + 4 * $site_width}]
 set pin_channel 60.0
 set west_column [expr {$cap0_h + $cap1_h + 2 * $halo + $pin_channel}]
 set middle_column [expr {$fft_h + $coh0_h + 2 * $halo + $pin_channel}]
+set east_column [expr {$fft_h + $code0_h + $code1_h + 2 * $pin_channel}]
 set core_w [up [tcl::mathfunc::max [expr {sqrt($core_area)}] $north_row $south_row] $site_width]
-set core_h [up [tcl::mathfunc::max [expr {$core_area / $core_w}] $west_column $middle_column] $row_height]
+set core_h [up [tcl::mathfunc::max [expr {$core_area / $core_w}] $west_column $middle_column $east_column] $row_height]
 
 # Die size. From the core edge outwards each side holds the core ring and its
 # gap, the pad cell, the bond pad outside it and the seal ring. The kit's seal
@@ -120,7 +131,8 @@ set places [list \
   $cap0 0 $top_row R0 \
   $cap1 0 0 MX \
   $fft [up [expr {$cap0_w + $channel}] $site_width] [down [expr {$core_h - $fft_h}] $row_height] R0 \
-  $code0 [down [expr {$core_w - $code0_w}] $site_width] [down [expr {$core_h - $code0_h}] $row_height] R0 \
+  $code0 [down [expr {$core_w - $code0_w}] $site_width] \
+    [down [expr {$core_h - $fft_h - $pin_channel - $code0_h}] $row_height] R0 \
   $code1 [down [expr {$core_w - $code1_w}] $site_width] 0 MX \
   $coh0 [up [expr {$cap1_w + $channel}] $site_width] 0 MX \
   $coh1 [up [expr {$cap1_w + $coh0_w + 2 * $channel}] $site_width] 0 MX]
@@ -130,11 +142,13 @@ foreach {inst x y orientation} $places {
   $inst setPlacementStatus FIRM
 }
 
-# pin channels
-set fft_gap [expr {[microns [[$code0 getBBox] xMin]] - [microns [[$fft getBBox] xMax]]}]
+# channels between the partition and CODE0, and at the east end of the south row,
+# and the code unit's pin channel between CODE0 and CODE1
+set fft_gap [expr {[microns [[$fft getBBox] yMin]] - [microns [[$code0 getBBox] yMax]]}]
 set coh_gap [expr {[microns [[$code1 getBBox] xMin]] - [microns [[$coh1 getBBox] xMax]]}]
-if {$fft_gap < $channel - 0.001 || $coh_gap < $channel - 0.001} {
-  error "floorplan: channels of $fft_gap and $coh_gap um at the east end of the macro rows, $channel needed"
+set code_gap [expr {[microns [[$code0 getBBox] yMin]] - [microns [[$code1 getBBox] yMax]]}]
+if {$fft_gap < $pin_channel - 0.001 || $coh_gap < $channel - 0.001 || $code_gap < $pin_channel - 0.001} {
+  error "floorplan: channels of $fft_gap um below the partition, $coh_gap um at the east end of the south row and $code_gap um between the code memories"
 }
 
 # Keep-outs: a hard halo around every macro, cut rows under it, and the
@@ -195,7 +209,8 @@ make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site pad
   -offset [expr {$seal_ring + $bond_pad}]
 
 # Pads stand at one pitch, centred on their edge. On the south edge CORE_CLK
-# faces the channel between COH0 and COH1 instead, and its neighbours follow.
+# faces the channel between COH0 and COH1 instead, as far as the corner
+# allows, and its neighbours follow.
 set pad_pitch 120.0
 set pad_width 80.0
 set pad_lowest [expr {$seal_ring + $bond_pad + $pad_depth}]
@@ -205,6 +220,8 @@ foreach {row edge names} $pinout {
   set first [expr {$length / 2 - ([llength $names] - 1) * $pad_pitch / 2}]
   if {$row eq "IO_SOUTH"} {
     set first [expr {$clock_channel - [lsearch -exact $names CORE_CLK] * $pad_pitch}]
+    set first [tcl::mathfunc::min $first \
+      [expr {$length - $pad_lowest - $pad_width / 2 - ([llength $names] - 1) * $pad_pitch}]]
   }
   set last [expr {$first + ([llength $names] - 1) * $pad_pitch}]
   if {$first - $pad_width / 2 < $pad_lowest || $last + $pad_width / 2 > $length - $pad_lowest} {

@@ -83,6 +83,7 @@ proc rise_arrival {net} {
   return ""
 }
 
+set ::dbu [$::block getDbUnitsPerMicron]
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 set advance $::env(SRAM_CLOCK_ADVANCE)
 foreach sram_pin $sram_clock_pins {
@@ -136,10 +137,47 @@ foreach sram_pin $sram_clock_pins {
   if {$chosen eq "NULL"} {
     error "no clock net [format %.2f $advance] ns ahead of [$leaf getName] with room for [$sram getName]"
   }
-  $sram_pin connect $chosen
-  puts [format "cts: %s clocked from %s, %.3f ns ahead of its registers' leaf %s" \
-    [$sram getName] [$chosen getName] [expr {$leaf_time - $time}] [$leaf getName]]
+  # An SRAM whose clock pin lies SRAM_CLOCK_HOP um or more from the chosen
+  # net's driver gets a buffer for each such stretch, the last beside it, so
+  # that the pin's slew stays that of a short net.
+  set driver [driver_of $chosen]
+  lassign [[$driver getInst] getLocation] from_x from_y
+  lassign [$sram_pin getAvgXY] found to_x to_y
+  set distance [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($::dbu)}]
+  set hops [expr {int($distance / $::env(SRAM_CLOCK_HOP))}]
+  set master [$::db findMaster $::env(SRAM_CLOCK_BUFFER)]
+  set net $chosen
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set name "[string map {. _} [$sram getName]]_clock_buffer_$hop"
+    set buffer [odb::dbInst_create $::block $master $name]
+    set x [expr {int($from_x + ($to_x - $from_x) * $hop / double($hops))}]
+    set y [expr {int($from_y + ($to_y - $from_y) * $hop / double($hops))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input NULL
+    set output NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    $input connect $net
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    $output connect $net
+  }
+  $sram_pin connect $net
+  puts [format "cts: %s clocked from %s through %d buffers over %.0f um, %.3f ns ahead of its registers' leaf %s" \
+    [$sram getName] [$chosen getName] $hops $distance [expr {$leaf_time - $time}] [$leaf getName]]
 }
+
+# supply pins of the SRAM clock buffers
+global_connect
 
 # Port budgets count from the tree's mean arrival once it is built, so the
 # constraints are read again. The shift mode, which leaves scan_en free, joins

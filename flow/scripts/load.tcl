@@ -37,6 +37,7 @@ if {![info exists ::checkpoint]} {
 read_sdc $::env(SDC_FUNC)
 source $::env(SET_RC)
 
+set ::db [ord::get_db]
 set ::block [ord::get_db_block]
 set ::reports $::env(BUILD)/reports
 file mkdir $::reports

@@ -141,74 +141,205 @@ set chains $::env(SCAN_CHAINS)
 set dbu [$::block getDbUnitsPerMicron]
 set band [expr {int($band_height * $dbu)}]
 
-set flops [lsort -command {apply {{a b} {expr {[flop_x $a] - [flop_x $b]}}}} $flops]
-set lengths {}
+# Functional clock of a flop or a partition, and the pin it arrives at: the
+# first clock of SCAN_CLOCK_ORDER found on any of its pins. Without an order
+# every register is of one domain.
+set clock_order {}
+if {[info exists ::env(SCAN_CLOCK_ORDER)]} {
+  set clock_order $::env(SCAN_CLOCK_ORDER)
+}
+proc clock_of {inst} {
+  set best [llength $::clock_order]
+  set best_pin ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    foreach clock [get_property $pin clocks] {
+      set position [lsearch -exact $::clock_order [get_name $clock]]
+      if {$position >= 0 && $position < $best} {
+        set best $position
+        set best_pin [get_property $pin lib_pin_name]
+      }
+    }
+  }
+  return [list $best $best_pin]
+}
+set domain [dict create]
+set clock_pin [dict create]
+foreach inst [concat $flops $partitions] {
+  lassign [clock_of $inst] rank pin
+  dict set domain $inst $rank
+  dict set clock_pin $inst $pin
+}
+set main_domain [expr {max(0, [llength $clock_order] - 1)}]
+
+# Slices by location. The registers of each clock other than the last of
+# SCAN_CLOCK_ORDER (the scan clock's own) sort as one block at their mean x, so
+# that each such clock's registers fill one chain, or two side by side.
+set domain_x [dict create]
+foreach rank [lsort -unique [dict values $domain]] {
+  set sum 0.0
+  set members 0
+  foreach inst $flops {
+    if {[dict get $domain $inst] == $rank} {
+      set sum [expr {$sum + [flop_x $inst]}]
+      incr members
+    }
+  }
+  if {$members} {
+    dict set domain_x $rank [expr {$sum / $members}]
+  }
+}
+proc slice_key {inst} {
+  set rank [dict get $::domain $inst]
+  if {$rank == $::main_domain} {
+    return [list [flop_x $inst] 0 0 [flop_x $inst]]
+  }
+  return [list [dict get $::domain_x $rank] 1 $rank [flop_x $inst]]
+}
+proc compare_slice_keys {a b} {
+  foreach x [slice_key $a] y [slice_key $b] {
+    if {$x < $y} {
+      return -1
+    }
+    if {$x > $y} {
+      return 1
+    }
+  }
+  return 0
+}
+set flops [lsort -command compare_slice_keys $flops]
+
+# A synchronizer's first stage is followed on its chain by its own second
+# stage, so that its output feeds nothing but that stage.
+proc second_stage {inst} {
+  set name [$inst getName]
+  if {![string match *.stage1* $name]} {
+    return NULL
+  }
+  set partner [$::block findInst [string map {.stage1 .stage2} $name]]
+  if {$partner eq "NULL" || [lsearch -exact $::flops $partner] < 0} {
+    return NULL
+  }
+  return $partner
+}
+proc is_synchronizer_stage {inst} {
+  expr {[string match *.stage1* [$inst getName]] || [string match *.stage2* [$inst getName]]}
+}
+
+set orders {}
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $chains}]
   set slice [lrange $flops $first [expr {$last - 1}]]
   set first $last
-
   set half [expr {[llength $slice] / 2}]
-  set order [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] $band 1] \
-                    [serpentine [lrange $slice $half end] $band 0]]
-
-  # A hardened partition's segment k joins chain k ahead of the flops, from its
-  # scan_in[k] to its scan_out[k]. With SCAN_CLOCK_ORDER, the flops of each
-  # functional clock follow one another in that order, the segments ahead of
-  # their own clock's flops, so that the chain crosses between clocks only
-  # where the constraints expect a crossing.
-  set order [concat $partitions $order]
-  if {[info exists ::env(SCAN_CLOCK_ORDER)] && $::env(SCAN_CLOCK_ORDER) ne ""} {
-    set groups [dict create]
-    foreach inst $order {
-      set rank [llength $::env(SCAN_CLOCK_ORDER)]
-      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        foreach clock [get_property $pin clocks] {
-          set position [lsearch -exact $::env(SCAN_CLOCK_ORDER) [get_name $clock]]
-          if {$position >= 0 && $position < $rank} {
-            set rank $position
-          }
-        }
+  lappend orders [concat [serpentine [lrange $slice 0 [expr {$half - 1}]] $band 1] \
+                         [serpentine [lrange $slice $half end] $band 0]]
+}
+# second stages that a slice boundary parted from their first
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach inst [lindex $orders $chain] {
+    set partner [second_stage $inst]
+    if {$partner eq "NULL" || [lsearch -exact [lindex $orders $chain] $partner] >= 0} {
+      continue
+    }
+    for {set other 0} {$other < $chains} {incr other} {
+      set index [lsearch -exact [lindex $orders $other] $partner]
+      if {$index >= 0} {
+        lset orders $other [lreplace [lindex $orders $other] $index $index]
       }
-      dict lappend groups $rank $inst
     }
-    set order {}
-    foreach rank [lsort -integer [dict keys $groups]] {
-      lappend order {*}[dict get $groups $rank]
-    }
+    lset orders $chain [concat [lindex $orders $chain] [list $partner]]
   }
+}
 
-  # Falling-edge flops lead the chain. Behind a rising-edge flop one would
-  # only copy it half a period later and add no shift stage of its own.
-  set leading {}
-  set following {}
+set lengths {}
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+
+  # The chain takes each clock's registers together, in the order of
+  # SCAN_CLOCK_ORDER, except that a clock with falling-edge flops comes first:
+  # behind a rising-edge flop, early or late, a falling-edge one would only copy
+  # it half a period later and add no stage, so each clock's falling-edge flops
+  # lead its rising-edge ones, and only the chain's first clock has any. A
+  # hardened partition's segment k leads the rising-edge registers of its own
+  # clock on chain k.
+  set groups [dict create]
+  set falling_ranks {}
   foreach inst $order {
-    if {[lsearch -exact $partitions $inst] < 0 && [falling_edge $inst]} {
-      lappend leading $inst
-    } else {
-      lappend following $inst
+    set rank [dict get $domain $inst]
+    set falling [falling_edge $inst]
+    if {$falling} {
+      lappend falling_ranks $rank
+    }
+    dict lappend groups [list $rank [expr {!$falling}]] $inst
+  }
+  foreach partition [lreverse $partitions] {
+    set key [list [dict get $domain $partition] 1]
+    set members {}
+    if {[dict exists $groups $key]} {
+      set members [dict get $groups $key]
+    }
+    dict set groups $key [concat [list $partition] $members]
+  }
+  proc group_position {key} {
+    set rank [lindex $key 0]
+    if {$rank == $::main_domain} {
+      return [list 2 $rank [lindex $key 1]]
+    }
+    return [list [expr {[lsearch -exact $::falling_ranks $rank] >= 0 ? 0 : 1}] $rank [lindex $key 1]]
+  }
+  proc compare_groups {a b} {
+    foreach x [group_position $a] y [group_position $b] {
+      if {$x != $y} {
+        return [expr {$x < $y ? -1 : 1}]
+      }
+    }
+    return 0
+  }
+  set falling_domains [llength [lsort -unique $falling_ranks]]
+  if {$falling_domains > 1} {
+    puts "scan_stitch: chain $chain has falling-edge flops of $falling_domains clocks, so some follow rising-edge ones"
+  }
+  set order {}
+  set leading [llength $falling_ranks]
+  foreach key [lsort -command compare_groups [dict keys $groups]] {
+    foreach inst [dict get $groups $key] {
+      if {[lsearch -exact $order $inst] >= 0} {
+        continue
+      }
+      lappend order $inst
+      if {[lsearch -exact $partitions $inst] >= 0} {
+        continue
+      }
+      set partner [second_stage $inst]
+      if {$partner ne "NULL"} {
+        set index [lsearch -exact $order $partner]
+        if {$index >= 0} {
+          set order [lreplace $order $index $index]
+        }
+        lappend order $partner
+      }
     }
   }
-  set order [concat $leading $following]
 
   # The scan output must be known after reset in functional mode, so the chain
-  # ends on a rising-edge flop with an asynchronous reset that holds its value
-  # until written. An SRAM's read register, which loads the SRAM's unknown
-  # output every cycle, and a synchronizer's first stage don't qualify. The
-  # nearest such flop to the end moves there. A segment without a pad at its
-  # end, which feeds a flop of the level above, may end on any flop with a
-  # reset where its slice has none that holds.
+  # ends on a rising-edge flop of the scan clock's own domain with an
+  # asynchronous reset that holds its value until written. An SRAM's read
+  # register, which loads the SRAM's unknown output every cycle, and a
+  # synchronizer's stages don't qualify. The nearest such flop to the end moves
+  # there. A segment without a pad at its end, which feeds a flop of the level
+  # above, may end on any such flop with a reset where its slice has none that holds.
   set end_pin [core_pin_of_port "$::env(SCAN_OUT_PORT)\[$chain\]"]
   set hold_needs [expr {[lindex $end_pin 0] eq "iterm" ? {1} : {1 0}}]
   set end_index -1
   foreach need_hold $hold_needs {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0 && $end_index < 0} {incr index -1} {
       set inst [lindex $order $index]
-      if {[lsearch -exact $partitions $inst] >= 0 || [lsearch -exact $leading $inst] >= 0} {
+      if {[lsearch -exact $partitions $inst] >= 0 || [dict get $domain $inst] != $main_domain} {
         continue
       }
-      if {[string match *.stage1* [$inst getName]]} {
+      if {[falling_edge $inst] || [is_synchronizer_stage $inst]} {
         continue
       }
       if {[has_async_reset $inst] && (!$need_hold || [holds_value $inst])} {
@@ -229,7 +360,40 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set previous [[lindex $in_pin 1] getNet]
 
+  # Where the chain passes to another clock's registers behind a rising-edge
+  # flop or a partition, a lockup latch on the launching clock, open while it is
+  # low, holds the bit through the high phase, so that the next tree's edge,
+  # early or late, takes it one cycle later: hold is then met by half a period.
+  set launcher NULL
+  set stage 0
   foreach inst $order {
+    if {$launcher ne "NULL" && [dict get $domain $inst] != [dict get $domain $launcher] &&
+        ([lsearch -exact $partitions $launcher] >= 0 || ![falling_edge $launcher])} {
+      set gate_net [[$launcher findITerm [dict get $clock_pin $launcher]] getNet]
+      set name "scan_lockup_${chain}_$stage"
+      incr stage
+      incr lockups
+      set latch [odb::dbInst_create $::block [$::db findMaster sg13g2_dllrq_1] $name]
+      set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] ${name}_tie]
+      set location [list [[$launcher getBBox] xMin] [[$launcher getBBox] yMin]]
+      if {[lsearch -exact $partitions $launcher] >= 0} {
+        set location [[$launcher findITerm [dict get $clock_pin $launcher]] getAvgXY]
+        set location [lrange $location 1 2]
+      }
+      foreach cell [list $latch $tie] {
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+      }
+      set tie_net [odb::dbNet_create $::block ${name}_reset_b]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect $gate_net
+      [$latch findITerm D] connect $previous
+      set previous [odb::dbNet_create $::block ${name}_q]
+      [$latch findITerm Q] connect $previous
+      puts "scan_stitch: chain $chain passes from [$launcher getName] to [$inst getName] through $name"
+    }
+    set launcher $inst
     if {[lsearch -exact $partitions $inst] >= 0} {
       set segment_in [$inst findITerm "scan_in\[$chain\]"]
       set segment_out [$inst findITerm "scan_out\[$chain\]"]
@@ -287,7 +451,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_out connect $previous
   }
   lappend lengths [expr {[llength $order] - [llength $partitions]}]
-  puts "scan_stitch: chain $chain leads with [llength $leading] falling-edge flops, ends on [[lindex $order end] getName]"
+  puts "scan_stitch: chain $chain holds $leading falling-edge flops and $stage lockup latches, ends on [[lindex $order end] getName]"
 }
 
 # tie cells left without loads
@@ -316,5 +480,8 @@ foreach inst [$::block getInsts] {
   }
 }
 
-puts "scan_stitch: $count flops in chains of [join $lengths {, }], after the segments of [llength $partitions] partitions"
+# supply pins of the lockup latches and their ties
+global_connect
+
+puts "scan_stitch: $count flops in chains of [join $lengths {, }], after the segments of [llength $partitions] partitions, with $lockups lockup latches"
 set ::scan_lengths $lengths
