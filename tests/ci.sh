@@ -37,11 +37,11 @@ step model_cases python3 model/run_case.py tests/cases/workload_4ms tests/cases/
   tests/cases/bin_2ms tests/cases/bin_3ms tests/cases/multi_5bins tests/cases/multi_1ms \
   tests/cases/saturation tests/cases/coh_sat
 
-# specification's function checks at both levels
+# specification's function checks at both levels; coverage since RTL freeze
 step signoff_fft_engine_function signoff run signoff/fft_engine.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff.fft_engine -j 8
+  --only lock,design,bench,coverage,mutants --out build/ci/signoff.fft_engine -j 8
 step signoff_oderzo_function signoff run signoff/oderzo.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff.oderzo -j 8
+  --only lock,design,bench,coverage,mutants --out build/ci/signoff.oderzo -j 8
 
 # partition through global placement, its equivalence and early sign-off
 step flow_fft_engine make ci-fft_engine
@@ -61,6 +61,9 @@ step early_oderzo signoff run signoff/oderzo.toml \
   -D fft_typ=build/oderzo/fft_engine_abstract_typ.lib \
   -D fft_fast=build/oderzo/fft_engine_abstract_fast.lib \
   --early build/oderzo/1_synth.v --out build/ci/early.oderzo
+
+# the scan shift check's lockup latch case, and its bad copies
+step scan_lockup_case make scan-sim-lockup LEVEL=fft_engine
 
 # structural rule of the SRAM pin registers, and its bad case
 step sram_pin_reset python3 flow/checks/sram_pin_reset.py \

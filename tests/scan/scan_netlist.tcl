@@ -1,8 +1,8 @@
 # Reads structural Verilog netlists and traces scan chains in them, backwards
-# from each scan output through buffers, inverters, pads, scan flops and the
-# scan segments of hardened partitions to a scan input. Pin directions of the
-# kit's cells come from their Verilog models. Sourced by scan_sim.tcl and
-# scan_break.tcl.
+# from each scan output through buffers, inverters, pads, scan flops, lockup
+# latches and the scan segments of hardened partitions to a scan input. Pin
+# directions of the kit's cells come from their Verilog models. Sourced by
+# scan_sim.tcl and scan_break.tcl.
 
 namespace eval netlist {
   variable ports
@@ -309,7 +309,8 @@ proc netlist::is_design_module {master} {
   return [info exists modules($master)]
 }
 
-# kinds of cells that a chain may pass: scan flop, buffer, inverter, pad
+# kinds of cells that a chain may pass: scan flop, lockup latch, buffer,
+# inverter, pad
 proc netlist::cell_role {master pin_bit} {
   if {[regexp {^sg13g2_sdf} $master]} {
     if {$pin_bit eq "Q"} {
@@ -318,6 +319,9 @@ proc netlist::cell_role {master pin_bit} {
     if {$pin_bit eq "Q_N"} {
       return {flop SCD 1}
     }
+  }
+  if {[regexp {^sg13g2_dllrq_} $master] && $pin_bit eq "Q"} {
+    return {latch D 0}
   }
   if {[regexp {^sg13g2_(buf|dlygate|dlyhold)} $master] && $pin_bit eq "X"} {
     return {pass A 0}
@@ -335,12 +339,14 @@ proc netlist::cell_role {master pin_bit} {
 }
 
 # Trace back from a net bit of a module to one of its input ports. Returns a
-# dict: start (input port bit), flops (instance paths from the start to the
-# end), inverted (0 or 1).
+# dict: start (input port bit), flops (scan flop instance paths from the start
+# to the end), stages (the scan flops and lockup latches in the same order,
+# each {flop PATH} or {latch PATH}), inverted (0 or 1).
 proc netlist::trace_back {module net {prefix ""}} {
   variable drivers
   variable instances
   set flops {}
+  set stages {}
   set inverted 0
   set seen {}
   while {1} {
@@ -357,7 +363,7 @@ proc netlist::trace_back {module net {prefix ""}} {
     set driver $drivers($module,$net)
     switch [lindex $driver 0] {
       port {
-        return [dict create start [lindex $driver 1] flops $flops inverted $inverted]
+        return [dict create start [lindex $driver 1] flops $flops stages $stages inverted $inverted]
       }
       assign {
         set net [lindex $driver 1]
@@ -369,6 +375,7 @@ proc netlist::trace_back {module net {prefix ""}} {
     if {[is_design_module $master]} {
       set inner [trace_back $master $pin_bit "$prefix$name/"]
       set flops [concat [dict get $inner flops] $flops]
+      set stages [concat [dict get $inner stages] $stages]
       set inverted [expr {$inverted ^ [dict get $inner inverted]}]
       set net [pin_net $module $name [dict get $inner start]]
       if {$net eq ""} {
@@ -384,6 +391,9 @@ proc netlist::trace_back {module net {prefix ""}} {
     set inverted [expr {$inverted ^ $flip}]
     if {$kind eq "flop"} {
       set flops [linsert $flops 0 "$prefix$name"]
+    }
+    if {$kind in {flop latch}} {
+      set stages [linsert $stages 0 [list $kind "$prefix$name"]]
     }
     set net [pin_net $module $name $input]
     if {$net eq ""} {
@@ -408,7 +418,7 @@ proc netlist::scan_flops {module {prefix ""}} {
   return $result
 }
 
-# plain (non-scan) flip-flops and latches, which no chain can reach
+# plain (non-scan) flip-flops and latches, lockup latches included
 proc netlist::plain_flops {module {prefix ""}} {
   variable modules
   variable instances
@@ -424,10 +434,14 @@ proc netlist::plain_flops {module {prefix ""}} {
   return $result
 }
 
-# Clock of a flop (an instance path from trace_back), traced up to a top-level
-# port through clock buffers, inverters, clock gates and, as in test mode, the
-# test input of clock muxes. Returns {port inverted}.
-proc netlist::clock_source {top path} {
+# Clock of a flop or latch (an instance path from trace_back) at its clock pin,
+# traced up to a top-level port through clock buffers, inverters, clock gates
+# and, as in test mode, the test input of clock muxes. Returns {port inverted
+# sources}. The sources are the clock gate and pad outputs on the way and the
+# port, or, where a clock mux comes first, those up to and including that
+# mux's output. The first is the root of the pin's own tree, whatever buffers
+# the tree builder put below it, and all of them carry one functional clock.
+proc netlist::clock_source {top path {pin CLK}} {
   variable drivers
   variable instances
   set names [split $path /]
@@ -437,8 +451,10 @@ proc netlist::clock_source {top path} {
   }
   set level [expr {[llength $names] - 1}]
   set module [lindex $modules $level]
-  set net [pin_net $module [lindex $names end] CLK]
+  set net [pin_net $module [lindex $names end] $pin]
   set inverted 0
+  set sources {}
+  set muxed 0
   set seen {}
   while {1} {
     if {$net eq "" || [string match "1'b*" $net]} {
@@ -455,7 +471,10 @@ proc netlist::clock_source {top path} {
     switch [lindex $driver 0] {
       port {
         if {$level == 0} {
-          return [list [lindex $driver 1] $inverted]
+          if {!$muxed} {
+            lappend sources [lindex $driver 1]
+          }
+          return [list [lindex $driver 1] $inverted $sources]
         }
         incr level -1
         set parent [lindex $modules $level]
@@ -470,6 +489,9 @@ proc netlist::clock_source {top path} {
     }
     lassign $driver kind name pin_bit
     set master [lindex $instances($module,$name) 0]
+    if {!$muxed && ![regexp {^sg13g2_(buf|dlygate|inv_)} $master]} {
+      lappend sources [join [concat [lrange $names 0 [expr {$level - 1}]] [list $name $pin_bit]] /]
+    }
     if {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin_bit eq "X"} {
       set input A
     } elseif {[regexp {^sg13g2_inv_} $master] && $pin_bit eq "Y"} {
@@ -479,6 +501,7 @@ proc netlist::clock_source {top path} {
       set input CLK
     } elseif {[regexp {^sg13g2_mux2_} $master] && $pin_bit eq "X"} {
       set input A1
+      set muxed 1
     } elseif {[regexp {^sg13g2_IOPadIn} $master] && $pin_bit eq "p2c"} {
       set input pad
     } else {

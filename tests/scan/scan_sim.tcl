@@ -57,8 +57,9 @@ if {$failed} {
   finish
 }
 
-# chains of a set of netlists, each {ok flops inverted names edges shift_cycles}
-# or {error text}
+# chains of a set of netlists, each {ok flops inverted names edges shift_cycles
+# latches stages} or {error text}. Edges are those of the scan flops, stages
+# hold every flop and lockup latch in chain order as {rise|fall|lockup PATH}.
 proc trace_chains {files} {
   global options top chains
   array unset netlist::modules
@@ -73,6 +74,7 @@ proc trace_chains {files} {
   foreach module [array names netlist::modules] {
     netlist::index_drivers $module
   }
+  set clock [dict get $options -clock]
   set result {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set in_port "[dict get $options -scan-in]\[$chain\]"
@@ -86,23 +88,54 @@ proc trace_chains {files} {
       continue
     }
     set edges {}
-    foreach flop [dict get $trace flops] {
-      if {[catch {netlist::clock_source $top $flop} source]} {
-        lappend result [list error "chain $chain: $source"]
+    set latches {}
+    set stages {}
+    set fault ""
+    set before {}
+    foreach stage [dict get $trace stages] {
+      lassign $stage kind path
+      set pin [expr {$kind eq "latch" ? "GATE_N" : "CLK"}]
+      if {[catch {netlist::clock_source $top $path $pin} source]} {
+        set fault $source
         break
       }
-      lassign $source port clock_inverted
-      if {$port ne [dict get $options -clock]} {
-        lappend result [list error "chain $chain: $flop is clocked from $port in shift, not [dict get $options -clock]"]
+      lassign $source port clock_inverted sources
+      if {$port ne $clock} {
+        set fault "$path is clocked from $port in shift, not $clock"
         break
       }
-      lappend edges [expr {$clock_inverted ? "fall" : "rise"}]
+      if {$kind eq "flop"} {
+        set edge [expr {$clock_inverted ? "fall" : "rise"}]
+        lappend edges $edge
+      } else {
+        # A lockup latch holds while its gate is high. Its gate must come
+        # from the clock of the rising-edge flop that launches into it,
+        # from that flop's own tree or from a point higher up on its way.
+        lassign $before before_edge before_path before_sources
+        if {$clock_inverted} {
+          set fault "lockup latch $path has an inverted gate, so it is open while $clock is high"
+        } elseif {$before_edge eq ""} {
+          set fault "lockup latch $path has no scan flop before it"
+        } elseif {$before_edge ne "rise"} {
+          set fault "lockup latch $path follows $before_path, which is not a rising-edge flop"
+        } elseif {[lindex $sources 0] ni $before_sources} {
+          set fault "the gate of lockup latch $path comes from [lindex $sources 0], not from the clock of $before_path ([join $before_sources {, }])"
+        }
+        if {$fault ne ""} {
+          break
+        }
+        set edge lockup
+        lappend latches $path
+      }
+      lappend stages [list $edge $path]
+      set before [list $edge $path $sources]
     }
-    if {[llength $edges] != [llength [dict get $trace flops]]} {
+    if {$fault ne ""} {
+      lappend result [list error "chain $chain: $fault"]
       continue
     }
     lappend result [list ok [llength [dict get $trace flops]] [dict get $trace inverted] [dict get $trace flops] \
-                      $edges [shift_cycles $edges]]
+                      $edges [shift_cycles [lmap stage $stages {lindex $stage 0}]] $latches $stages]
   }
   return $result
 }
@@ -111,10 +144,19 @@ proc trace_chains {files} {
 # the bench's timing: input 10 ns after the rising edge, output strobed 10 ns
 # before the next. Times are in quarter periods, rising edges at 4n. A
 # falling-edge flop takes the bit half a period after a rising-edge one before
-# it, so it adds no cycle there.
+# it, so it adds no cycle there. A lockup latch is open from the falling edge
+# to the next rising edge. It passes a bit launched at a rising edge at the
+# falling edge, and the next register takes it at the rising edge after, so it
+# adds no cycle either.
 proc shift_cycles {edges} {
   set time 1
   foreach edge $edges {
+    if {$edge eq "lockup"} {
+      if {$time % 4 < 2} {
+        set time [expr {$time - $time % 4 + 2}]
+      }
+      continue
+    }
     set phase [expr {$edge eq "rise" ? 0 : 2}]
     set time [expr {$time + 1 + ($phase - $time - 1) % 4}]
   }
@@ -132,9 +174,10 @@ set inversions {}
 set latencies {}
 set late_falling {}
 set on_chain {}
+set latch_on_chain {}
 set traced_ok 1
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [lindex $traced $chain] status length inverted flops edges cycles
+  lassign [lindex $traced $chain] status length inverted flops edges cycles latches
   if {$status ne "ok"} {
     result 0 "trace $length"
     set traced_ok 0
@@ -151,10 +194,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     dict set on_chain $flop $chain
   }
+  foreach latch $latches {
+    if {[dict exists $latch_on_chain $latch]} {
+      incr twice
+    }
+    dict set latch_on_chain $latch $chain
+  }
   set polarity [expr {$inverted ? "inverted" : "true"}]
   set falling [llength [lsearch -all -exact $edges fall]]
   result [expr {$length > 0 && $twice == 0}] \
-    "trace chain $chain: $length scan flops ($falling on the falling edge), $cycles shift cycles, $polarity, [lindex $flops 0] to [lindex $flops end]"
+    "trace chain $chain: $length scan flops ($falling on the falling edge, [llength $latches] lockup latches), $cycles shift cycles, $polarity, [lindex $flops 0] to [lindex $flops end]"
   lappend lengths $length
   lappend inversions $inverted
   lappend latencies $cycles
@@ -173,8 +222,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend late_falling $late
 }
 
+# coverage, where a plain flop or latch other than a chain's lockup latch fails
 set all_flops [netlist::scan_flops $top]
-set plain [netlist::plain_flops $top]
 set off_chain 0
 foreach flop $all_flops {
   if {![dict exists $on_chain $flop]} {
@@ -184,8 +233,17 @@ foreach flop $all_flops {
     }
   }
 }
+set plain {}
+foreach cell [netlist::plain_flops $top] {
+  if {![dict exists $latch_on_chain $cell]} {
+    lappend plain $cell
+    if {[llength $plain] <= 5} {
+      puts "      plain flop or latch: $cell"
+    }
+  }
+}
 result [expr {$traced_ok && $off_chain == 0 && [llength $plain] == 0}] \
-  "coverage: [dict size $on_chain] of [llength $all_flops] scan flops on the chains, $off_chain off them, [llength $plain] plain flops or latches"
+  "coverage: [dict size $on_chain] of [llength $all_flops] scan flops on the chains, $off_chain off them, [dict size $latch_on_chain] lockup latches on the chains, [llength $plain] plain flops or latches"
 
 # balance of flops, and of shift cycles, which set the test time
 proc spread {values} {
@@ -225,9 +283,9 @@ result [expr {$traced_ok && [llength $bad_order] == 0}] \
 
 set report [open [file join $out chains.rpt] w]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  puts $report "chain $chain flops [lindex $lengths $chain] shift_cycles [lindex $latencies $chain] inverted [lindex $inversions $chain]"
-  foreach flop [lindex $traced $chain 3] edge [lindex $traced $chain 4] {
-    puts $report "  $edge $flop"
+  puts $report "chain $chain flops [lindex $lengths $chain] shift_cycles [lindex $latencies $chain] inverted [lindex $inversions $chain] lockup_latches [llength [lindex $traced $chain 6]]"
+  foreach stage [lindex $traced $chain 7] {
+    puts $report "  [join $stage]"
   }
 }
 close $report
