@@ -565,6 +565,25 @@ is an sg13g2_slgcp_1 behind a wrapper, with its test enable on SCAN_EN. In the
 after a shift, in which the ``fe_clk`` and ``sclk`` registers pass data to
 ``core_clk`` registers on one clock, is timed for setup and hold at 40 ns.
 
+Each chain takes the registers of one functional clock together. The chain
+that holds the ``sclk`` registers starts with its 32 falling-edge flops, so that
+no falling-edge flop follows a rising-edge one (it would only copy it half a
+period later). A chain that starts on ``fe_clk`` or ``sclk`` registers passes
+into its segment of ``fft_engine`` through a lockup latch (sg13g2_dllrq_1,
+reset tied off), open while the launching register's clock is low, whose gate
+is on that register's clock; the segment and the ``core_clk`` registers follow,
+and every chain ends on a ``core_clk`` register with an asynchronous reset that
+holds its value. A synchronizer's first stage is followed on its chain by its
+own second stage. The scan shift simulation accepts a lockup latch only behind
+a rising-edge flop and with its gate, not inverted, on that flop's own clock
+path; a latch at a chain's start, behind a falling-edge flop or behind another
+latch fails it. The RTL joins ``fft_engine``'s scan inputs to SCAN_IN[3:0];
+the stitching rewires two of them, which ``fft_engine`` reads only with
+``scan_en`` high.
+
+During a scan test the tester holds RST_N high and FE_I, FE_Q and MOSI steady,
+and the shift constraints assume so.
+
 Partition interface
 -------------------
 
@@ -678,17 +697,26 @@ delay.
 Chip floorplan
 --------------
 
-The die is core-limited. The core is sized from the cell area of the scan
-netlist, grown 15% for the clock tree, repair and ties, at 56% of the area
-left by macros and their 20 um halos, with the partition counted as a macro.
-The north row of macros (CAP0, ``fft_engine``, CODE0, with 40 um channels for
-the pad signals) sets the width. The die follows from the core as core plus
+The die is core-limited. The core holds the routed cell area at 56% of the
+area left by macros and their 20 um halos, with the partition counted as a
+macro, and is near-square unless a macro row or column needs more. Before RTL
+freeze the cell area was that of the scan netlist grown 15% for the clock
+tree, repair and ties; at RTL freeze the outline was fixed from the routed
+cell area of the first whole sign-off runs (527,032 um2 at the chip, 153,505
+um2 in ``fft_engine``), which the floorplan scripts now read as a setting. The
+south row of macros (CAP1, COH0, COH1, CODE1, with 40 um channels for the pad
+signals) is the widest, at 1,608.6 um. The die follows from the core as core plus
 2 x (core ring and gap 35 um + pad 180 um + bond pad 70 um + seal ring 62 um),
 that is 347 um per side, which the floorplan script derives (design review R6).
 The seal ring's metal reaches 36.4 um in from the die's edge, and the kit asks
-25 um from a bond pad to the seal ring, hence 62 um. The first routed chip has
-a core of 1720 x 1497 um and a die of 2415 x 2192 um.
-The outline is fixed at RTL freeze.
+25 um from a bond pad to the seal ring, hence 62 um. The first routed chip had
+a core of 1720 x 1497 um and a die of 2415 x 2192 um, with CODE0 in the north
+row; the frozen outline moves CODE0 below the partition's south-east corner.
+
+``fft_engine`` stays at 969 x 737 um of core (1.31 : 1): its four 416.64 um banks stand in
+two rows facing a central channel, and the ports enter that channel through a
+gap between the south banks, so two banks and the gap set its width. A square
+outline of the same area would leave no gap for the ports.
 
 Data flows from the front-end pads on the west through capture, resampler and
 FFT to the product unit, search and SPI at the east pads.
@@ -703,14 +731,15 @@ FFT to the product unit, search and SPI at the east pads.
      - north-west and south-west corners
      - facing each other across the west band (capture, resampler)
    * - ``fft_engine``
-     - against the north edge between CAP0 and CODE0
+     - against the north edge, east of CAP0
      - ``ld_`` on the west edge, the other ports at the south
    * - COH0, COH1
      - south edge, centre
      - up, onto the product unit in the middle band
    * - CODE0, CODE1
-     - north-east and south-east corners
-     - facing the east band
+     - east edge, CODE0 below the partition's south-east corner and CODE1 in
+       the south-east corner
+     - facing each other across the code unit's channel
 
 Every SRAM is in R0 or MX. The bands are placement guides, not fences, so the
 register and result files may spread into the middle band (design review R9).
