@@ -72,13 +72,4 @@ set_max_delay -ignore_clock_latency 9.775 -from [get_clocks sclk] -to [get_clock
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 9.775 -from [get_clocks core_clk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks sclk]
-# No functional path runs from core_clk or sclk to fe_clk, or from fe_clk to
-# sclk. The scan chains pass between these clocks' registers through lockup
-# latches, and those paths are bounded the same way.
-set_max_delay -ignore_clock_latency 9.775 -from [get_clocks core_clk] -to [get_clocks fe_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
-set_max_delay -ignore_clock_latency 9.775 -from [get_clocks sclk] -to [get_clocks fe_clk]
-set_false_path -hold -from [get_clocks sclk] -to [get_clocks fe_clk]
-set_max_delay -ignore_clock_latency 9.775 -from [get_clocks fe_clk] -to [get_clocks sclk]
-set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks sclk]
 
