@@ -46,8 +46,13 @@ DEVICE_STEP = (units(8.8), units(5.0))
 
 # MFil.a1 (1 um least), MFil.a2 (5 um most), MFil.b and MFil.c (0.42 um)
 METAL_SPACE = 0.42
-# squares (um) and the lattice origin of each pass
-METAL_PASSES = [(4.5, 0.0), (1.2, 0.0), (1.2, 0.81)]
+# Each pass's fill shape (width and length in um) and the lattice origin across
+# and along: squares first, then strips of the least width along the layer's
+# routing direction, which fit between wires where no square does.
+METAL_PASSES = [(4.5, 4.5, 0.0, 0.0), (1.2, 1.2, 0.0, 0.0), (1.2, 1.2, 0.81, 0.81),
+                (1.0, 4.5, 0.0, 0.0), (1.0, 4.5, 0.71, 2.46)]
+# routing direction: Metal2 and Metal4 upright, the others across
+UPRIGHT = {10, 50}
 METAL_TRANS_SPACE = 1.0
 
 # MFil.h: 25% in every 800 um window, stepped by 400 um; we fill windows
@@ -123,12 +128,22 @@ device_cell.shapes(layer(ACTIV_FILL)).insert(ACTIV_BOX)
 device_cell.shapes(layer(GATPOLY_FILL)).insert(GATPOLY_BOX)
 device_box = ACTIV_BOX + GATPOLY_BOX
 
+# a pass's shape on a layer as (x size, y size) and its lattice origin
+def oriented(number, width, length, across, along):
+    if number in UPRIGHT:
+        return (width, length), (across, along)
+    return (length, width), (along, across)
+
+
 metal_cells = {}
 for number in METALS:
-    for size in sorted({size for size, _ in METAL_PASSES}):
-        cell = layout.create_cell(f"FILL_M{METALS.index(number) + 1}_{size:g}")
-        cell.shapes(layout.layer(number, FILL_DATATYPE)).insert(db.Box(0, 0, units(size), units(size)))
-        metal_cells[number, size] = cell
+    for width, length, across, along in METAL_PASSES:
+        (size_x, size_y), _ = oriented(number, width, length, across, along)
+        if (number, size_x, size_y) in metal_cells:
+            continue
+        cell = layout.create_cell(f"FILL_M{METALS.index(number) + 1}_{size_x:g}x{size_y:g}")
+        cell.shapes(layout.layer(number, FILL_DATATYPE)).insert(db.Box(0, 0, units(size_x), units(size_y)))
+        metal_cells[number, size_x, size_y] = cell
 
 
 def tiles(area):
@@ -154,6 +169,20 @@ for tile in tiles(die):
                     db.Point(), None, db.Vector(), None)
 print(f"fill: Activ and GatPoly in {device_area.area() * dbu * dbu / 1e6:.3f} mm2 "
       f"({time.time() - start:.0f} s)")
+
+
+# squares of 4.58 um on a 5 um pitch over a tile, from the die's origin
+def grid(tile):
+    pitch, size = units(5.0), units(5.0 - METAL_SPACE)
+    squares = db.Region()
+    x = (tile.left // pitch) * pitch
+    while x < tile.right:
+        y = (tile.bottom // pitch) * pitch
+        while y < tile.top:
+            squares.insert(db.Box(x, y, x + size, y + size))
+            y += pitch
+        x += pitch
+    return squares
 
 
 # windows as the density rules place them, with the strips along the top and right edges
@@ -193,17 +222,24 @@ for number in METALS:
         keep_off += flat(TRANS, tile.enlarged(units(2), units(2))).sized(units(METAL_TRANS_SPACE))
         keep_off += flat(NO_METAL_FILL, tile)
         region = part - keep_off
-        for size, offset in METAL_PASSES:
+        for width, length, across, along in METAL_PASSES:
             if region.is_empty():
                 break
-            cell = metal_cells[number, size]
-            step = units(size + METAL_SPACE)
+            (size_x, size_y), (origin_x, origin_y) = oriented(number, width, length, across, along)
+            cell = metal_cells[number, size_x, size_y]
             remaining, untouched = db.Region(), db.Region()
-            top.fill_region(region, cell.cell_index(), db.Box(0, 0, units(size), units(size)),
-                            db.Vector(step, 0), db.Vector(0, step),
-                            db.Point(units(offset), units(offset)), remaining,
+            top.fill_region(region, cell.cell_index(), db.Box(0, 0, units(size_x), units(size_y)),
+                            db.Vector(units(size_x + METAL_SPACE), 0), db.Vector(0, units(size_y + METAL_SPACE)),
+                            db.Point(units(origin_x), units(origin_y)), remaining,
                             db.Vector(units(METAL_SPACE), units(METAL_SPACE)), untouched)
             region = remaining + untouched
+        # What the lattices leave, at least 1 um wide, cut on a 5 um grid into
+        # pieces of at most 4.58 um with 0.42 um between them (MFil.a2 and
+        # MFil.b), and at least 1 um wide again
+        rest = region.sized(-units(0.5)).sized(units(0.5))
+        rest &= grid(tile)
+        rest = rest.sized(-units(0.5)).sized(units(0.5))
+        top.shapes(layout.layer(number, FILL_DATATYPE)).insert(rest)
     filled = db.Region(top.begin_shapes_rec(layout.layer(number, FILL_DATATYPE)))
     print(f"fill: {name} fill now {filled.area() * dbu * dbu / 1e6:.3f} mm2 ({time.time() - start:.0f} s)")
 
