@@ -752,7 +752,10 @@ Power
 -----
 
 A TopMetal1 and TopMetal2 core ring lies inside the pad ring and the seven core
-supply pairs feed it. TopMetal2 horizontal and TopMetal1 vertical straps cover
+supply pairs feed it. Each VDD and VSS pad joins the ring of its net by one
+strap, at most 20 um wide (wider TopMetal needs slits), onto its own core-side
+pin, and no other pad cell joins the ring, so that the pad cells' supply rails,
+which run round the whole pad ring, carry no core current. TopMetal2 horizontal and TopMetal1 vertical straps cover
 the core, Metal1 rails run the rows, and Metal5 straps over each SRAM reach its
 Metal4 VDD!, VDDARRAY! and VSS! pins. ``fft_engine`` has its own Metal1, Metal5
 and TopMetal1 grid with its supply pins on TopMetal1, which the top joins from
