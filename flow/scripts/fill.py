@@ -233,13 +233,18 @@ for number in METALS:
                             db.Point(units(origin_x), units(origin_y)), remaining,
                             db.Vector(units(METAL_SPACE), units(METAL_SPACE)), untouched)
             region = remaining + untouched
-        # What the lattices leave, at least 1 um wide, cut on a 5 um grid into
-        # pieces of at most 4.58 um with 0.42 um between them (MFil.a2 and
-        # MFil.b), and at least 1 um wide again
+        # What the lattices leave, opened to 1 um and cut on a 5 um grid into
+        # pieces of at most 4.58 um (MFil.a2). A piece that is narrower than
+        # 1 um anywhere, or closer than 0.42 um to another fill shape or to
+        # itself (MFil.a1, MFil.b), is left out.
         rest = region.sized(-units(0.5)).sized(units(0.5))
         rest &= grid(tile)
-        rest = rest.sized(-units(0.5)).sized(units(0.5))
-        top.shapes(layout.layer(number, FILL_DATATYPE)).insert(rest)
+        rest.merge()
+        near = flat((number, FILL_DATATYPE), tile.enlarged(units(1), units(1)))
+        bad = rest.width_check(units(1.0)).polygons()
+        bad += (rest + near).space_check(units(METAL_SPACE)).polygons()
+        pieces = rest.not_interacting(bad)
+        top.shapes(layout.layer(number, FILL_DATATYPE)).insert(pieces)
     filled = db.Region(top.begin_shapes_rec(layout.layer(number, FILL_DATATYPE)))
     print(f"fill: {name} fill now {filled.area() * dbu * dbu / 1e6:.3f} mm2 ({time.time() - start:.0f} s)")
 
