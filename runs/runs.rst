@@ -190,3 +190,26 @@ its record.
      - 0
      - 522,636
      - 55.0%
+   * - ``fft_engine_route_3``
+     - fft_engine
+     - finish (GDS), sign-off
+     - +1.201
+     - 0
+     - +0.067
+     - 312 (the route stage's sum of congestion over the kept capacity, on
+       138 edges near the port gap); not measured against the full capacity
+     - 0
+     - 153,275
+     - 56.0%
+   * - ``oderzo_signoff_2`` (at ``030a4d9``) and ``oderzo_signoff_3`` (same
+       layout)
+     - oderzo
+     - finish (GDS), sign-off
+     - +1.129
+     - 0
+     - +0.077
+     - 196 (as above, on 99 edges between the partition's south-east corner
+       and CODE0); not measured against the full capacity
+     - 0
+     - 522,471
+     - 56.5%

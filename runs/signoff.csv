@@ -22,7 +22,7 @@ oderzo,cell_area_um2,522471
 oderzo,core_area_um2,1.97661e+06
 oderzo,die_area_um2,5.25775e+06
 oderzo,excepted_endpoints,9898
-oderzo,exceptions,25
+oderzo,exceptions,19
 oderzo,hold_slack_ns,0.073302
 oderzo,max_delays_ns,74.775
 oderzo,period_ns,9.775

@@ -8,71 +8,106 @@ file that a host reads over SPI. The chip level `oderzo` holds the 48-pad ring,
 eleven SRAMs and the core; the 2048-point FFT, `fft_engine`, is hardened as a
 partition of its own.
 
-![The routed chip (run oderzo_route_2, made by make doc-picture-oderzo)](doc/images/oderzo.png)
+![The routed chip (run oderzo_signoff_3, made by make doc-picture-oderzo)](doc/images/oderzo.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the host
 interface [doc/interface.rst](doc/interface.rst) and the review table
 [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
 [runs/](runs/runs.rst).
 
+## RTL freeze
+
+The RTL is frozen at commit `030a4d9` (tree `rtl/` = `90fe922`), after the
+whole pass of `oderzo_signoff_1` and the last changes that it called for; see
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst). From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and CI runs coverage
+beside the mutants. The outline was fixed at the same time from the routed
+cell area at 56% of the area left by macros and halos:
+
+| level | core (um) | die (um) | die_area_um2 |
+|---|---|---|---|
+| fft_engine | 969.12 x 737.10 (1.31 : 1) | 984.72 x 752.22 | 740,726 |
+| oderzo | 1609.0 x 1587.6 (1.01 : 1) | 2303 x 2283 | 5,257,749 |
+
 ## Targets and results
 
-Figures come from `make signoff` at commit `69ba0ba` (runs/oderzo_signoff_1.rst),
-whose fft_engine run gave SIGNOFF PASS and whose chip run gave SIGNOFF FAIL;
-the placement rows come from the first-milestone runs named.
+Figures come from `RECORD=1 make signoff` at commit `ff3a31d`
+(runs/oderzo_signoff_3.rst, runs/fft_engine_route_3.rst): fft_engine gave
+SIGNOFF PASS, and the chip SIGNOFF FAIL with 28 checks passed, the locked top
+layer open and DRC failed on the new metal fill's width and spacing; the DRC
+row comes from the run on the mended fill (runs/oderzo_drc_1.rst). Cell counts
+come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.026 ns | -2.187 ns (one scan path; otherwise met) | sign-off runs |
-| hold, every corner and mode, 50 ps | slack >= 0 | +0.066 ns | +0.083 ns | sign-off runs |
-| placed WNS, slow corner | >= -0.49 ns | +1.390 ns | +1.142 ns | fft_engine_place_3, oderzo_place_5 |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +1.321 ns | +1.262 ns | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.066 ns | +0.073 ns | sign-off runs |
+| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.129 ns, hold +0.067 ns | own check |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
+| cells, synthesized / placed at freeze | | 7,974 / 10,673 | 23,234 / 29,906 | sign-off runs |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
 | 2 ms bin | 40,000 cycles | | 36,961 | bench bins |
 | 1 ms bin (open, R3) | 20,000 cycles | | 24,638 | bench bins |
 | code transform | | | 12,309 | bench workload |
 | eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | sign-off goals |
-| utilization of the area left by macros and halos | 56% | 55.6% | 54.9% | own check |
-| static IR drop | 1.0% / 2.0%, 3% summed | 0.038% | 0.31% (sum 0.35%) | sign-off runs, own check |
-| grid current, DC limit | 100% | met | 355% on Metal3 (open) | own check |
-| power, workload | | 22.6 mW | 42.2 mW | sign-off runs |
-| DRC / LVS | clean | clean / clean | density only / clean | sign-off runs |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass; 28, 19 | pass; 27, 15 | sign-off runs, runs/mutants.rst |
-| core / die (um) | near-square, outline at RTL freeze | 973 x 748 / 989 x 764 | 1720 x 1497 / 2415 x 2192 | fft_engine_route_2, oderzo_route_2 |
+| utilization of the area left by macros and halos | 56% | 55.6% | 56.1% | own check |
+| static IR drop | 1.0% / 2.0%, 3% summed | 0.029% | 0.336% (sum 0.359%) | sign-off runs, own check |
+| grid current, DC limit | 100% | 12.1% | 66.4% | own check |
+| power, workload | | 22.55 mW | 42.35 mW | sign-off runs |
+| DRC / LVS | clean | clean / clean | fill markers at ff3a31d (fill mended, deck not yet rerun) / clean | sign-off runs, runs/oderzo_drc_1.rst |
+| coverage lines / branches | 90% | 100% / 100% | 98.5% / 95.6% | sign-off runs |
+| mutants, all / control | 85% / 70% | 28 of 30 / 19 of 20 | 27 of 30 / 16 of 20 | sign-off runs, runs/mutants.rst |
+| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,417-1,419 flops, 2 lockup latches | own scan shift simulation |
 
 ## Closed and open
 
-Closed so far:
+Closed:
 
-- RTL of every unit at full size, with the eleven SRAMs, at ``FFT_W = 13``
-  (the width that brings the cell count nearest 31,000).
+- RTL of every unit at full size, with the eleven SRAMs, at ``FFT_W = 13``,
+  frozen at `030a4d9`.
 - The reference model with its R1 bank proof, and the testbenches of both
-  levels against it: the sign-off command's lock, design, bench, coverage and
-  mutant checks pass at both levels.
-- Both levels placed, clock-tree built, routed and streamed to GDS, with
-  positive setup and hold slack at the slow and fast corners in both modes
-  by the flow's own timing.
+  levels against it; coverage of 90% or more of lines and branches at both
+  levels, and the mutant bars.
+- Four scan chains at both levels, stitched by location and by clock, with
+  lockup latches where a chain changes clock, and a scan shift simulation at
+  25 MHz through every chain (seen to fail on a broken chain and on three bad
+  lockup latch cases).
+- Both levels built to GDS in both modes: clock trees, repair at the slow and
+  fast corners, antennas, fill, seal ring and metal fill at the chip.
 - ``fft_engine`` is signed off: its whole run gives SIGNOFF PASS.
-- The chip's whole run passes 21 checks, LVS, IR, power, clocks, bench,
-  coverage and mutants among them.
+- The chip's whole run passes 28 checks: timing in both modes at every
+  corner, electrical rules, crossings, equivalence with synthesis and RTL,
+  gate-level runs, LVS, IR drop, power, coverage, mutants and the macro views.
+- The project's own checks in `make signoff`: flat timing, utilization, the
+  IR sum, grid current, the four-state reset check and clock-path slew pass;
+  the throughput check keeps the 1 ms bin open.
 
 Open:
 
 - The 1 ms bin takes 24,638 cycles against 20,000 per coherent millisecond.
   This conflict within the requirements (design review R3) has no fix within
   the architecture and stays an open item of the throughput check.
-- The chip is not signed off. Its misses stand in signoff/pending with their
-  figures: one scan path 2.19 ns over setup, slew on two SRAM clock pins,
-  crossings not yet listed, pad connections on TopMetal2 (which the locked
-  Metal5 limit forbids and the requirements allow), scan inputs of the
-  partition in the equivalence checks, a gate-level assertion from a random
-  start, the pads' Liberty entries, density (an own fill now passes the
-  density deck on a copy), grid current on Metal3 near the east edge, and the
-  chip's record row.
-- The outline is not frozen: the chip's core is 1.15 times as wide as tall,
-  because the north row of macros sets its width.
-- RTL freeze is not declared yet.
+- The locked limit `top_layer = "Metal5"` applies to every signal net, while
+  the requirements put pad connections on TopMetal1 and TopMetal2; the 24 port
+  nets between bond pads and pad cells on TopMetal2 stay in signoff/pending
+  with that reason, so the chip's verdict is at best SIGNOFF OPEN.
+- The chip's DRC: the whole run at `ff3a31d` failed 4,700 width and spacing
+  markers of the metal fill's new pass between wires. The pass now leaves out
+  every piece that breaks either rule, which a scratch check confirms on
+  Metal2, but the kit's deck has not been run on the mended GDS; the item
+  stands in signoff/pending.
+- fft_engine's outline is 1.31 : 1, not near-square: two 416.64 um banks and
+  the gap through which its ports enter set its width (see
+  runs/rtl_freeze.rst).
+- The own grid current check judges a pad cell's pin shapes at the layer's
+  least width, far narrower than they are drawn; its figure at the bond pad
+  junctions (66%) is therefore pessimistic, and no finer model was made.
+- The scan shift simulation has no delays: the lockup latches' hold margin is
+  judged by the shift mode's timing, not by the simulation.
+- The chip's placed and routed netlist is compared with its RTL by the
+  sign-off command's equiv and rtl checks, not by the own equivalence step in
+  CI, which covers fft_engine only.
 
 Nothing here is signed off until the sign-off command says SIGNOFF PASS at
 both levels.
@@ -80,11 +115,13 @@ both levels.
 ## Building and testing
 
 The landing test is `make test` (it runs `tests/ci.sh`): the reference model
-and its R1 bank proof, the sign-off command's lock, design, bench and mutant
-checks at both levels, the flow of `fft_engine` through placement with its
-floorplan check, the equivalence of that netlist with the RTL, the early
-sign-off of both levels, and the SRAM pin reset rule. `make signoff` rebuilds
-both levels to GDS and runs the sign-off command and the project's own checks
+and its R1 bank proof, the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels, the flow of `fft_engine` through placement with
+its floorplan check, the equivalence of that netlist with the RTL, the early
+sign-off of both levels, the scan shift check's lockup latch case and the SRAM
+pin reset rule. `make signoff` rebuilds both levels to GDS and runs the
+sign-off command and the project's own checks; `RECORD=1 make signoff` also
+renews each level's row in runs/signoff.csv
 (see [flow/README.rst](flow/README.rst) and
 [flow/checks/README.rst](flow/checks/README.rst)).
 
