@@ -18,7 +18,7 @@ were made in ``flow/scripts/fill.py``:
 A scratch script with KLayout's width, space and separation checks on the
 fill layers gave exactly the deck's counts on the failed GDS (398, 224, 610,
 297, 682, 494, 1,251 and 744 markers). Its result on the mended GDS is
-no marker on Metal2; Metal3 to Metal5 had not finished when this record was written.
+no marker on any of Metal2 to Metal5.
 
 The kit's deck has not been run on the mended GDS: the whole-chip DRC takes
 about 50 minutes, and the item stays in signoff/pending until it has.

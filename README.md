@@ -95,7 +95,7 @@ Open:
 - The chip's DRC: the whole run at `ff3a31d` failed 4,700 width and spacing
   markers of the metal fill's new pass between wires. The pass now leaves out
   every piece that breaks either rule, which a scratch check confirms on
-  Metal2, but the kit's deck has not been run on the mended GDS; the item
+  Metal2 to Metal5, but the kit's deck has not been run on the mended GDS; the item
   stands in signoff/pending.
 - fft_engine's outline is 1.31 : 1, not near-square: two 416.64 um banks and
   the gap through which its ports enter set its width (see
