@@ -21,3 +21,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline fixed at RTL freeze: core at 56% of the area left by macros and halos, die 984.72 x 752.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 740727

@@ -6,8 +6,10 @@ cells = 46000                  # twice the chip level's own estimate of 23,000; 
 [limits]
 ir_drop_pct = 2.0              # the chip's share of the 3% static drop per rail; fft_engine holds the other 1.0%
 
+# Signals stay on Metal1 to Metal5, but each pad's signal joins its bond pad on
+# TopMetal2, and top_layer would hold those pad connections too. The project's
+# own layer check on the routed chip stands in for it.
 [routing]
-top_layer = "Metal5"           # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal2" # TopMetal1 and TopMetal2 for the grid and pad connections
 
 [decks]
@@ -77,6 +79,11 @@ against = "pin"
 [[timing.port]]
 name = ["*"]
 load_ff = 10000
+
+# Outline fixed at RTL freeze: core at 56% of the area left by macros and halos, die 2303 x 2283 um
+[[goal]]
+figure = "die_area_um2"
+max = 5257749
 
 # Throughput: at most 20,000 cycles per coherent millisecond, for 4, 3 and 2 ms bins
 [[goal]]

@@ -54,8 +54,17 @@ while {[gets $file line] >= 0} {
   regexp {^\s*top_supply_layer\s*=\s*"([^"]+)"} $line -> top_supply_layer
 }
 close $file
-item limits/layers [expr {$top_layer ne "" && $top_supply_layer ne ""}] \
-  "top_layer $top_layer, top_supply_layer $top_supply_layer from $limits"
+
+# The chip's limits leave the signal layers to the project's own check, since
+# pad connections may use the top metals. The specification's Metal5 then holds
+# the flow's settings.
+set top_source $limits
+if {$top_layer eq ""} {
+  set top_layer Metal5
+  set top_source "the specification"
+}
+item limits/layers [expr {$top_supply_layer ne ""}] \
+  "top_layer $top_layer from $top_source, top_supply_layer $top_supply_layer from $limits"
 proc layer_number {name} {
   set layer [$::tech findLayer $name]
   if {$layer eq "NULL"} {
