@@ -294,6 +294,14 @@ ifeq ($(SEAL_RING),1)
 	rm -f $@.tmp.gds
 endif
 
+# room for a change at a register: slack of its paths and free sites near it
+ECO_ROOM_RADIUS ?= 100
+.PHONY: eco-room
+eco-room: $(REPORTS)/6_final.eco_room.rpt
+$(REPORTS)/6_final.eco_room.rpt: flow/scripts/eco_room.tcl $(BUILD)/6_final.key | $(BUILD)/6_final.odb
+	ECO_ROOM_REGISTERS="$(ECO_ROOM_REGISTERS)" ECO_ROOM_RADIUS=$(ECO_ROOM_RADIUS) \
+	  $(PNR_RUN) -log $(LOGS)/6_eco_room.log flow/scripts/eco_room.tcl > /dev/null
+
 # the routed layout's picture for the documents, small enough to commit
 DOC_PICTURE_RESOLUTION ?= 2.5
 .PHONY: doc-picture

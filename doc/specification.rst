@@ -743,10 +743,16 @@ FFT to the product unit, search and SPI at the east pads.
 
 Every SRAM is in R0 or MX. The bands are placement guides, not fences, so the
 register and result files may spread into the middle band (design review R9).
-The pads on the north and south edges reach the core through 40 um channels
-between the macros, CORE_CLK faces the channel between COH0 and COH1, and the
-west and east signal pads sit between the corner macros (R10). Channels between
-facing pin edges are at least 60 um.
+
+East of the partition, between its top and CODE0, a band 147 um wide holds
+logic in its lower half but stays empty above about 1,560 um (375 um tall,
+about 55,000 um2, three logic cells in the routed chip of
+``oderzo_signoff_3``). It is open to placement, with rows and no blockage. No
+net has a reason to go there: the partition's ports are on its west and south
+edges, and the highest east signal pad (IRQ_N) enters the core at 1,522 um,
+with only the IOVSS and VDD pads above it. The south macro row sets the core's
+width, so the band comes with the outline. We leave it as it is, as room for a
+later change near the SPI and the search.
 
 Power
 -----
@@ -762,7 +768,9 @@ and TopMetal1 grid with its supply pins on TopMetal1, which the top joins from
 TopMetal2. The 3% static drop is shared out, 2.0% to the top (fed at the pads)
 and 1.0% to the partition (fed at its pins), because the drops add. Grid
 currents are held to the technology LEF's DC current density by a project
-script. Signals use Metal1 to Metal5 only.
+script. Signals use Metal1 to Metal5 only, except that a bond pad joins its
+pad cell on TopMetal2. A project script on the routed chip fails any signal
+shape above Metal5 that lies outside a pad or belongs to another net.
 
 Engineering change provision
 ----------------------------
@@ -772,3 +780,7 @@ decode offset-binary samples with I and Q swapped between the capture read
 register and the resampler's unpacker. Every path from the capture read
 register keeps at least 1.0 ns of setup slack, and free rows are left next to
 it, so that the patch of about 60 cells stays under 2% of instances.
+``make eco-room LEVEL=oderzo`` reports both on the routed chip, at the slow
+corner with the flow's parasitics: the slack of the paths from each of the 64
+read register flops, and the free sites within 100 um of any of them, with fill
+counted as free.

@@ -122,6 +122,10 @@ ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ANTENNA_MARGIN = 10
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# The second-source front-end's decode goes in after the capture read
+# registers, so make eco-room reports their slack and the free sites near them.
+ECO_ROOM_REGISTERS = u_core.u_capture.cap0_q* u_core.u_capture.cap1_q*
+
 # the partition's layout for the GDS merge
 EXTRA_GDS_fft_engine = build/fft_engine/6_final.gds
 
