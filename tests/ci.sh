@@ -24,6 +24,29 @@ step() {
   fi
 }
 
+# A step that runs beside the others; its line is printed and counted once
+# wait_background collects it.
+background_steps=()
+background() {
+  local name=$1
+  step "$@" > build/ci/$name.step &
+  background_steps+=("$name:$!")
+}
+wait_background() {
+  local entry name
+  for entry in "${background_steps[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    cat build/ci/$name.step
+    if grep -q '^pass ' build/ci/$name.step; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failed_steps+=("$name")
+    fi
+  done
+}
+
 # a check that must reject its bad input
 rejects() {
   ! "$@"
@@ -37,11 +60,12 @@ step model_cases python3 model/run_case.py tests/cases/workload_4ms tests/cases/
   tests/cases/bin_2ms tests/cases/bin_3ms tests/cases/multi_5bins tests/cases/multi_1ms \
   tests/cases/saturation tests/cases/coh_sat
 
-# specification's function checks at both levels; coverage since RTL freeze
-step signoff_fft_engine_function signoff run signoff/fft_engine.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci/signoff.fft_engine -j 8
-step signoff_oderzo_function signoff run signoff/oderzo.toml \
+# Specification's function checks at both levels, coverage since RTL freeze.
+# The chip's takes longest, so it runs beside everything else.
+background signoff_oderzo_function signoff run signoff/oderzo.toml \
   --only lock,design,bench,coverage,mutants --out build/ci/signoff.oderzo -j 8
+step signoff_fft_engine_function signoff run signoff/fft_engine.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci/signoff.fft_engine -j 6
 
 # partition through global placement, its equivalence and early sign-off
 step flow_fft_engine make ci-fft_engine
@@ -70,6 +94,8 @@ step sram_pin_reset python3 flow/checks/sram_pin_reset.py \
   build/fft_engine/1_synth.v build/fft_engine/3_place.v build/oderzo/1_synth.v
 step sram_pin_reset_bad rejects python3 flow/checks/sram_pin_reset.py \
   tests/cases/sram_pin_reset/bad.v
+
+wait_background
 
 echo
 if [ "$failed" -gt 0 ]; then
