@@ -11,12 +11,14 @@ SIGNOFF_OUT := build/signoff
 CHIP_LEVEL := oderzo
 PARTITION_LEVELS := fft_engine
 CHECK_LEVELS := $(PARTITION_LEVELS) $(CHIP_LEVEL)
-SIGNOFF_CHECKS := flat-timing utilization ir-drop grid-current reset-x throughput clock-slew
+SIGNOFF_CHECKS := flat-timing utilization ir-drop grid-current reset-x throughput clock-slew \
+	signal-layers
 CHECK_PYTHON ?= python3
 
 # the specification's limits; the utilization target holds within a tolerance
 IR_DROP_LIMIT_PCT := 3.0
 UTILIZATION_TOLERANCE := 6
+SIGNAL_TOP_LAYER := Metal5
 
 # kit models for the four-state simulation
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -86,9 +88,14 @@ throughput:
 clock-slew:
 	$(CHECK_PYTHON) flow/checks/clock_slew.py constraints
 
+# signals above the top signal layer only between a bond pad and its pad cell
+signal-layers:
+	$(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) signal-layers-level
+
 # Each check on a bad input: a short clock and a wide hold margin, a layout
 # with few cells, drops over the limit, an overloaded rail, an output from a
-# register without reset, a slow bin and a clock-path slew limit.
+# register without reset, a slow bin, a clock-path slew limit and a core net
+# on TopMetal1.
 CHECK_TEST := $(CHECKS_OUT)/test
 CASES := tests/cases
 signoff-scripts-test:
@@ -123,6 +130,9 @@ signoff-scripts-test:
 	  $(CHECK_PYTHON) flow/checks/throughput.py $(CASES)/throughput; \
 	expect_fail clock_slew '^FAIL clock_path_slew' \
 	  $(CHECK_PYTHON) flow/checks/clock_slew.py $(CASES)/clock_slew; \
+	expect_fail signal_layers '^FAIL layers/core_net:' \
+	  $(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) signal-layers-level CHECKS_OUT=$(CHECK_TEST) \
+	    SIGNAL_DEF=$(CASES)/signal_layers/oderzo.def MACRO_LEFS="$(IO_LEF) $(call macro_lef,bondpad_70x70)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -140,7 +150,7 @@ FLAT_NETLISTS := $(foreach level,$(FLAT_PARTITIONS),build/$(level)/6_final.v) $(
 FLAT_BLOCKS := $(foreach level,$(FLAT_PARTITIONS),$(level) build/$(level)/6_final)
 FLAT_SPEF_BASE := $(BUILD)/6_final
 
-.PHONY: flat-timing-level utilization-level grid-shapes-level
+.PHONY: flat-timing-level utilization-level grid-shapes-level signal-layers-level
 flat-timing-level: export FLAT_LEFS := $(FLAT_LEFS)
 flat-timing-level: export FLAT_LIBS_SLOW := $(FLAT_LIBS_SLOW)
 flat-timing-level: export FLAT_LIBS_FAST := $(FLAT_LIBS_FAST)
@@ -170,5 +180,12 @@ grid-shapes-level:
 	@GRID_DEF=$(BUILD)/6_final.def GRID_SHAPES=$(CHECKS_OUT)/$(LEVEL)/grid_shapes.txt \
 	  $(VIEW_RUN) flow/checks/grid_shapes.tcl > $(CHECKS_OUT)/$(LEVEL)/grid_shapes.log 2>&1 \
 	  || { grep -E '^FAIL' $(CHECKS_OUT)/$(LEVEL)/grid_shapes.log; exit 1; }
+
+SIGNAL_DEF ?= $(BUILD)/6_final.def
+signal-layers-level:
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
+	@SIGNAL_DEF=$(SIGNAL_DEF) SIGNAL_TOP_LAYER=$(SIGNAL_TOP_LAYER) \
+	  $(VIEW_RUN) flow/checks/signal_layers.tcl 2>&1 | tee $(CHECKS_OUT)/$(LEVEL)/signal_layers.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(LEVEL)/signal_layers.log 1
 
 endif
