@@ -329,3 +329,6 @@ endif
 
 # the project's own sign-off scripts (make signoff-scripts, signoff-scripts-test)
 include flow/checks/checks.mk
+
+# pictures for the documents (make bonding-diagram)
+include doc/doc.mk
