@@ -330,5 +330,8 @@ endif
 # the project's own sign-off scripts (make signoff-scripts, signoff-scripts-test)
 include flow/checks/checks.mk
 
+# hand-off views of every finished level (make handoff)
+include flow/handoff.mk
+
 # pictures for the documents (make bonding-diagram)
 include doc/doc.mk

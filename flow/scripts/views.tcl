@@ -1,10 +1,13 @@
-# Partition views for the chip: the Liberty timing model of the corner in
-# VIEW_CORNER, in a session with only that corner loaded, and at the slow
-# corner the LEF abstract. With several corners loaded, every model would get
-# the slow clock to output.
+# Views of a level for the level above or the hand-off: the Liberty timing
+# model of the corner in VIEW_CORNER, in a session with only that corner
+# loaded, and at the slow corner the LEF abstract. With several corners
+# loaded, every model would get the slow clock to output.
 
 set corner $::env(VIEW_CORNER)
 set views $::env(BUILD)/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
 file mkdir $views
 
 # The constraints without set_driving_cell, whose cell the timing model would

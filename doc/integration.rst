@@ -1,0 +1,279 @@
+Oderzo-ACQ integration
+======================
+
+Oderzo-ACQ is a 2303 x 2283 um die in IHP SG13G2 for a 48-lead QFN. Its ring
+holds 24 signal pads and 24 supply pads, each with a 70 x 70 um bond pad
+outside it. The core runs from 1.2 V and the pad drivers from 3.3 V. Three
+clocks come in from the board, the host reaches the chip over SPI, and the
+front-end delivers its samples on a forwarded clock. Which pad sits where and
+how it is bonded is given in *Oderzo-ACQ pads and bonding*, and what each pin
+does in *Oderzo-ACQ host interface*.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Nominal
+     - Range timed (slow to fast corner)
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - 1.2 V
+     - 1.08 V to 1.32 V
+     - seven of each
+     - the core ring and everything inside it, including the SRAMs and
+       ``fft_engine``, and the pad ring's core-voltage rail
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 3.0 V to 3.6 V
+     - five of each
+     - the pad cells' drivers and receivers
+
+Each VDD and VSS pad joins the core ring of its net by one strap, and no other
+pad cell touches the ring, so the pad cells' own rails carry no core current.
+The static drop of the core was analysed with the current entering at these
+pads, so every supply pad must be bonded. The project sets no order for
+bringing up the two supplies. RST_N is held low until both are within range
+and CORE_CLK runs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Source
+     - Notes
+   * - CORE_CLK
+     - 102.3 MHz (9.775 ns), 25 MHz (40 ns) in scan shift
+     - the board
+     - clocks the core and ``fft_engine``, 25 times the sample rate
+   * - FE_CLK
+     - 4.092 MHz (244.379 ns)
+     - forwarded by the front-end with FE_I and FE_Q
+     - may stop while FE_EN is low
+   * - SCLK
+     - up to 20 MHz (50 ns)
+     - the host
+     - SPI mode 0, low when idle, runs only inside a frame
+
+The three clocks are asynchronous to each other, and any phase or frequency
+offset between them is allowed. Every crossing passes a synchronizer or a
+toggle handshake (see *Oderzo-ACQ specification*, section "Clocks and
+crossings"). The constraints take each clock at a 50% duty cycle with 0.3 ns
+of setup and 0.05 ns of hold uncertainty. Note that MISO is launched on the
+falling edge of SCLK and read on the next rising edge, so a low phase shorter
+than 25 ns shortens the host's margin on it.
+
+Reset
+-----
+
+The chip has one reset pin and two internal resets. Their minimum lengths
+come from the specification's section "Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - RST_N low
+     - 1 us (four FE_CLK cycles)
+     - asserted at once in every domain and released through a synchronizer
+       in ``core_clk`` and ``fe_clk``, and every register returns to its reset
+       value
+   * - CONTROL.SOFT_RESET
+     - 4 core cycles, made inside
+     - clears the sequencer and datapath, and keeps the settings, TWID and
+       the results
+   * - CS_N high
+     - one SCLK period between frames
+     - holds the SPI bit counter and shift register in reset
+
+A power-up runs in this order:
+
+1. Bring up VDD and IOVDD with RST_N, TEST_MODE and SCAN_EN low and CORE_CLK
+   running.
+2. Hold RST_N low for at least 1 us.
+3. Release RST_N, and wait at least 100 ns before the first CS_N fall.
+4. Load the twiddle table TWID, write the assistance and CONFIG, then set
+   FE_CTRL.FE_EN.
+5. Wait for STATUS.FE_READY before the first capture. FE_CLK need not run
+   until FE_EN is set, and a capture requested before the ``fe_clk`` domain is
+   out of reset is refused.
+
+CORE_CLK must run while RST_N is low, because the registers at the SRAM pins
+have no asynchronous reset and are cleared on its edges. The memories keep
+their contents across RST_N only while CORE_CLK runs, so TWID needs loading
+only once after power-up. CAPTURE must stay high or low for at least two
+CORE_CLK periods.
+
+Board loads and pin timing
+--------------------------
+
+Every output was timed into a 10 pF board load in both modes, and every input
+with a 1.0 ns transition. The outputs are sg13g2_IOPadOut16mA cells, whose
+Liberty limit is 2.1 pF at the slow corner. The 10 pF lies within their delay
+tables (up to 15 pF), and sign-off accepts the outside pin of each output pad
+for that reason (design review R7). A heavier load on the board has not been
+timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference
+     - Budget at the pin
+   * - FE_I[1:0], FE_Q[1:0]
+     - FE_CLK rising
+     - valid from 2 ns to 110 ns after the edge
+   * - MOSI, CS_N
+     - SCLK rising
+     - valid from 0 ns to 12 ns after the edge
+   * - MISO
+     - SCLK falling
+     - valid 12 ns after the edge into 10 pF, that is 13 ns before the next
+       rising edge at 20 MHz
+   * - FE_EN, IRQ_N
+     - CORE_CLK
+     - static, settle within one CORE_CLK period
+   * - RST_N, CAPTURE
+     - none
+     - asynchronous, and inside the chip each change reaches its registers
+       within one CORE_CLK period
+   * - CS_N as the SPI frame reset
+     - none
+     - its release reaches the frame logic within 25 ns, ahead of the first
+       SCLK rise
+   * - SCAN_IN[3:0], SCAN_EN (shift)
+     - CORE_CLK rising
+     - valid from 0 ns to 10 ns after the edge
+   * - SCAN_OUT[3:0] (shift)
+     - CORE_CLK rising
+     - strobed 10 ns before the next rising edge
+
+Test mode and scan
+------------------
+
+In operation the board holds TEST_MODE and SCAN_EN low, and the functional
+constraints assume both at 0. TEST_MODE high moves the ``fe_clk`` and ``sclk``
+registers onto CORE_CLK through clock multiplexers and takes every reset from
+RST_N directly. Scan uses four chains, SCAN_IN[k] to SCAN_OUT[k], balanced
+within 2%, and each passes through its own segment in ``fft_engine``. Shift
+runs at 25 MHz with TEST_MODE and SCAN_EN high. The capture cycle between
+shifts (SCAN_EN low) is timed at the same 40 ns period. During a scan test the
+tester holds RST_N high and FE_I, FE_Q and MOSI steady. The chain order and
+the lockup latches are described in the specification's section "Test mode
+and scan".
+
+The project simulates a shift through every chain, but it has no test
+patterns, and none are part of the hand-off.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the files of the frozen chip (``oderzo``), of the
+engineering-change chip (``oderzo_eco``) and of the partition
+(``fft_engine``) into ``build/handoff/<name>/``. ``HANDOFF_LEVELS`` narrows the
+set, for instance to ``"oderzo fft_engine"`` while the engineering-change
+chip is not yet built. Each file is copied from the finished build and never
+rebuilt by the hand-off, except that the chip's LEF and Liberty models are
+made from its final database. A level whose finished build is missing stops
+the whole hand-off with a list of what it lacks. The engineering-change chip
+takes the chip's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<top>.gds``
+     - the layout, at the chip with seal ring and metal fill and with
+       ``fft_engine``'s layout merged in
+   * - ``<top>.lef``
+     - abstract with the outline and pins, every metal layer blocked across
+       the block (the chip's has its 48 bond pads as 70 x 70 um pins on
+       TopMetal2, the supply pads under VDD, VSS, IOVDD and IOVSS)
+   * - ``<top>.<corner>.lib``
+     - timing model at one corner, from the final database with that
+       corner's parasitics and the functional constraints
+   * - ``<top>.v``
+     - final netlist, without fill cells
+   * - ``<top>.<corner>.spef``
+     - parasitics of the routed layout at one corner
+   * - ``<top>.func.sdc``, ``<top>.shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``MANIFEST``
+     - name, size in bytes and sha256 of each file above
+
+The corners are those of the kit's libraries. The parasitics come from one
+nominal extraction, with the capacitance scaled for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - VDD
+     - IOVDD
+     - Temperature (C)
+     - Capacitance
+   * - ``slow``
+     - 1.08 V
+     - 3.0 V
+     - 125
+     - 1.12 x nominal
+   * - ``typ``
+     - 1.20 V
+     - 3.3 V
+     - 25
+     - nominal
+   * - ``fast``
+     - 1.32 V
+     - 3.6 V
+     - -40 (-55 in the SRAMs' fast library)
+     - 0.88 x nominal
+
+Each timing model is written in a session with only its own corner loaded,
+since with several corners every model gets the slow corner's clock to
+output. The models have some limits that a reader should know:
+
+- They cover the functional mode only. The shift mode has no model, only its
+  constraints.
+- Their voltage map gives IOVDD the core voltage of the corner (1.08 V in the
+  slow model). The pad supply is as in the table above.
+- Each output carries the pad's Liberty limit as its maximum capacitance
+  (2.1 pF slow, 4.2 pF typical, 6.5 pF fast), so a tool that reads a model
+  flags the 10 pF board load, which was timed within the pad's tables as
+  described above.
+- The exceptions of the constraints that name an end point or a point
+  passed through (the bounds between clocks) are left out, so a model may be
+  tighter than the chip.
+- The scan inputs appear with setup arcs to the clock of the first register
+  of each chain, from the functional mode's bound on them.
+
+Sign-off status
+---------------
+
+The partition ``fft_engine`` is signed off, since its whole sign-off run gives
+SIGNOFF PASS (``fft_engine_route_3``, again in the run at commit ``ff3a31d``).
+The chip is not signed off. Its whole run at ``ff3a31d`` (``oderzo_signoff_3``)
+passes 28 checks, among them timing in both modes at every corner (setup
++1.262 ns, hold +0.073 ns), electrical rules, crossings, equivalence,
+gate-level runs, LVS, IR drop, power (42.35 mW in the workload) and the macro
+views.
+
+Three items are open. The chip's DRC failed on 4,700 markers of the metal
+fill's width and spacing, and the fill has since been mended, but the kit's
+deck has not been run on the mended GDS. The sign-off limit on the top signal
+layer (Metal5) covers the 24 nets between bond pads and pad cells on
+TopMetal2, so the chip's verdict is at best SIGNOFF OPEN. A 1 ms coherent bin
+takes 24,638 cycles in the testbench's bins run, against 20,000 (design review
+R3). Beside these, the scan shift simulation has no delays, so the lockup
+latches' hold margin rests on the shift mode's timing alone. The chip's LEF
+and timing models are made by the hand-off and are not judged by any sign-off
+check, and the engineering-change chip has no sign-off run yet.
