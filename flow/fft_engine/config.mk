@@ -49,8 +49,11 @@ CTS_MAX_SKEW = 0.15
 # clock instead of hold buffers on every input
 SRAM_CLOCK_ADVANCE = 0.7
 
-# repair aims; hold into the SRAMs needs the 0.1 ns
-SETUP_SLACK_MARGIN = 0.05
+# Repair aims; hold into the SRAMs needs the 0.1 ns. Setup repair aims at
+# 2.0 ns: at 0.05 ns the repair kept or undid its optional sizing passes
+# depending on small changes elsewhere, and the signed-off slack fell between
+# 1.32 and 2.03 ns on one netlist (run record fft_engine_setup_1).
+SETUP_SLACK_MARGIN = 2.0
 HOLD_SLACK_MARGIN = 0.1
 
 # global route room: Metal2 and Metal3 carry the pin access, so they keep the
