@@ -33,6 +33,7 @@ step scan_sim_fft_engine make scan-sim-fft_engine
 step scan_sim_oderzo make scan-sim-oderzo
 step scan_sim_broken_fft_engine make scan-sim-broken-fft_engine
 step scan_sim_lockup_case make scan-sim-lockup LEVEL=oderzo
+step eco_room make eco-room LEVEL=oderzo
 step signoff_scripts make signoff-scripts
 step signoff_scripts_bad_inputs make signoff-scripts-test
 
