@@ -28,6 +28,7 @@ LAST_PASS_CYCLES = fft.BUTTERFLIES
 # capture
 
 SAMPLE_VALUE = {0: 1, 1: 3, 2: -1, 3: -3}
+OFFSET_BINARY_VALUE = {0: -3, 1: -1, 2: 1, 3: 3}
 
 
 def capture_words(cap_ms):
@@ -51,7 +52,14 @@ def unpack_words(words):
     return [(word >> (4 * position)) & 0xF for word in words for position in range(8)]
 
 
-def sample_iq(nibble):
+def sample_iq(nibble, fe_format=0):
+    """I and Q of a capture sample, decoded as CONFIG.FE_FORMAT says.
+
+    The second-source front-end (FE_FORMAT 1) is offset binary and has its I
+    on the pins where the present one puts Q, so its I is in bits [1:0].
+    """
+    if fe_format:
+        return OFFSET_BINARY_VALUE[nibble & 3], OFFSET_BINARY_VALUE[(nibble >> 2) & 3]
     return SAMPLE_VALUE[(nibble >> 2) & 3], SAMPLE_VALUE[nibble & 3]
 
 
@@ -71,12 +79,13 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def resample(samples, written, n_ms, step, start, freq0, rate):
+def resample(samples, written, n_ms, step, start, freq0, rate, fe_format=0):
     """Points of one bin, 2048 per millisecond, as (re, im) arrays.
 
     `freq0` is the bin's carrier frequency word (F0 + b*DF), `rate` the
-    assistance word W4. A read outside the written part of the capture
-    raises, because the memories hold stale data there.
+    assistance word W4, `fe_format` the CONFIG bit that decodes the raw
+    samples. A read outside the written part of the capture raises, because
+    the memories hold stale data there.
     """
     if not 1 << 24 <= step < 2 << 24:
         raise ValueError(f"STEP {step:#x} outside 1.0 to 2.0")
@@ -100,7 +109,7 @@ def resample(samples, written, n_ms, step, start, freq0, rate):
             if index >= written:
                 raise ValueError(f"point {point} reads sample {index}, "
                                  f"beyond the {written} captured")
-            i_value, q_value = sample_iq(samples[index])
+            i_value, q_value = sample_iq(samples[index], fe_format)
             sum_re += i_value * cos_w + q_value * sin_w
             sum_im += q_value * cos_w - i_value * sin_w
         re[point] = sum_re
@@ -336,14 +345,15 @@ class Settings:
         self.cap_ms = (config & 3) + 1
         self.coh_ms = ((config >> 2) & 3) + 1
         self.nbins = ((config >> 4) & 7) + 1
+        self.fe_format = (config >> 16) & 1
         self.scale_fwd = scale_fwd & 0x7FF
         self.scale_inv = scale_inv & 0x7FF
         self.scale_code = scale_code & 0x7FF
         self.fft_w = fft_w
 
 
-def make_config(cap_ms, coh_ms, nbins):
-    return (cap_ms - 1) | ((coh_ms - 1) << 2) | ((nbins - 1) << 4)
+def make_config(cap_ms, coh_ms, nbins, fe_format=0):
+    return (cap_ms - 1) | ((coh_ms - 1) << 2) | ((nbins - 1) << 4) | (fe_format << 16)
 
 
 class Assistance:
@@ -408,7 +418,8 @@ def run_search(settings, twiddle_words, assist_words, samples):
         for bin_index in range(settings.nbins):
             points_re, points_im = resample(samples, written, settings.coh_ms,
                                             assist.step, assist.start,
-                                            assist.bin_frequency(bin_index), assist.rate)
+                                            assist.bin_frequency(bin_index), assist.rate,
+                                            settings.fe_format)
             found, bin_flags = run_bin(points_re, points_im, settings.coh_ms, code,
                                        settings, table)
             flags.merge(bin_flags)

@@ -77,6 +77,23 @@ def make_samples(satellites, cap_ms, start=0, noise_sigma=1.0, threshold=1.0, se
     return nibbles.tolist()
 
 
+SIGN_MAGNITUDE_CODE = {value: code for code, value in chain.SAMPLE_VALUE.items()}
+OFFSET_BINARY_CODE = {value: code for code, value in chain.OFFSET_BINARY_VALUE.items()}
+
+
+def second_source(nibbles):
+    """The same samples as the second-source front-end puts them on the pins.
+
+    Each value is coded offset binary, and its I goes to the FE_Q pins and
+    its Q to the FE_I pins, so the capture holds {Q1, Q0, I1, I0}.
+    """
+    coded = []
+    for nibble in nibbles:
+        i_value, q_value = chain.sample_iq(nibble)
+        coded.append((OFFSET_BINARY_CODE[q_value] << 2) | OFFSET_BINARY_CODE[i_value])
+    return coded
+
+
 def square_wave(count, cycles, inverted_from=None, period=chain.SAMPLES_PER_MS):
     """I and Q both carry a +-1 square wave of `cycles` per `period` samples, as nibbles.
 

@@ -2,6 +2,7 @@
 """Writes the synthetic search cases under tests/cases/ and checks what they find."""
 
 import argparse
+import copy
 import os
 import sys
 
@@ -75,7 +76,12 @@ class SquareWave:
 
 class Case:
     """One search. `echoes` are further signals in the capture that no slot
-    is planted for, such as delayed copies of a planted satellite."""
+    is planted for, such as delayed copies of a planted satellite.
+
+    `capture_format` is the front-end that made the capture and `fe_format`
+    the CONFIG.FE_FORMAT of the search (0 for the present front-end, 1 for the
+    second source). `reference` names the case whose signal this one reuses.
+    """
 
     def __init__(self, name, description, cap_ms, coh_ms, nbins, planted, seed,
                  scale_code=SCALE_CODE, start=0, scale_inv=SCALE_INV, echoes=()):
@@ -90,9 +96,38 @@ class Case:
         self.scale_inv = scale_inv
         self.start = start
         self.echoes = list(echoes)
+        self.capture_format = 0
+        self.fe_format = 0
+        self.reference = None
+
+
+def in_format(case, name, description, capture_format, fe_format, flags=None):
+    """The signal of `case`, captured and searched in the given formats.
+
+    `flags` maps a slot to the R0 flags that it must show where the search
+    misreads the capture.
+    """
+    variant = copy.copy(case)
+    variant.name = name
+    variant.description = description
+    variant.capture_format = capture_format
+    variant.fe_format = fe_format
+    variant.reference = case.name
+    variant.planted = []
+    for planted in case.planted:
+        planted = copy.copy(planted)
+        planted.flags = (flags or {}).get(planted.slot, planted.flags)
+        variant.planted.append(planted)
+    return variant
 
 
 Sat = gen_capture.Satellite
+
+BIN_1MS = Case("bin_1ms",
+               "One satellite, one 1 ms bin from a 1 ms capture.",
+               1, 1, 1,
+               [Planted(7, Sat(1, 5.4, 4700.0, 45.0), bin_offset=-10.0)],
+               seed=104)
 
 CASES_LIST = [
     Case("workload_4ms",
@@ -111,11 +146,7 @@ CASES_LIST = [
          4, 3, 1,
          [Planted(6, Sat(5, 2040.2, 800.0, 45.0, code_doppler=-2.0e-6), start=2000)],
          seed=103, start=2000),
-    Case("bin_1ms",
-         "One satellite, one 1 ms bin from a 1 ms capture.",
-         1, 1, 1,
-         [Planted(7, Sat(1, 5.4, 4700.0, 45.0), bin_offset=-10.0)],
-         seed=104),
+    BIN_1MS,
     Case("multi_5bins",
          "Two satellites, five 4 ms bins each, best bins 3 and 1.",
          4, 4, 5,
@@ -154,11 +185,26 @@ CASES_LIST = [
          4, 4, 1,
          [SquareWave(7, 24, 123, 3, flags=(0, 1, 0))],
          seed=None),
+    in_format(BIN_1MS, "second_source_1ms",
+              "The signal of bin_1ms from the second-source front-end, searched "
+              "with FE_FORMAT 1. The results must equal bin_1ms's word for word.",
+              1, 1),
+    in_format(BIN_1MS, "second_source_as_present",
+              "The capture of second_source_1ms searched with FE_FORMAT 0, so the "
+              "offset-binary samples are decoded as sign and magnitude with I and Q "
+              "in the present places. The misread samples carry an offset that "
+              "overflows the forward transform.",
+              1, 0, flags={7: (1, 0, 0)}),
+    in_format(BIN_1MS, "present_as_second_source",
+              "The capture of bin_1ms searched with FE_FORMAT 1, so the sign and "
+              "magnitude samples are decoded as offset binary with I and Q swapped.",
+              0, 1),
 ]
 
 
 def build(case):
-    settings = chain.Settings(chain.make_config(case.cap_ms, case.coh_ms, case.nbins),
+    settings = chain.Settings(chain.make_config(case.cap_ms, case.coh_ms, case.nbins,
+                                                case.fe_format),
                               SCALE_FWD, case.scale_inv, case.scale_code, FFT_W)
     twiddle = [fft.twiddle_word(*entry) for entry in fft.twiddle_table()]
     assist = [0] * (chain.SATELLITES * chain.ASSIST_WORDS)
@@ -175,6 +221,8 @@ def build(case):
         signals = [planted.satellite for planted in case.planted] + case.echoes
         samples = gen_capture.make_samples(signals, case.cap_ms, start=case.start,
                                            seed=case.seed)
+    if case.capture_format:
+        samples = gen_capture.second_source(samples)
     outcome = chain.run_search(settings, twiddle, assist, samples)
     return settings, twiddle, assist, samples, outcome
 
@@ -185,7 +233,8 @@ def square_wave_figures(wave, settings, twiddle, samples, bin_index):
     code = chain.code_transform(wave.prn, settings.scale_code, settings.fft_w, table)[0]
     written = chain.capture_words(settings.cap_ms) * 8
     points_re, points_im = chain.resample(samples, written, settings.coh_ms,
-                                          gen_capture.step_word(wave.step), 0, 0, 0)
+                                          gen_capture.step_word(wave.step), 0, 0, 0,
+                                          settings.fe_format)
     address = fft.bitrev(bin_index, 11)
     code_word = code[address & 1][address >> 1]
     words = []
@@ -203,7 +252,11 @@ def square_wave_figures(wave, settings, twiddle, samples, bin_index):
     return words, code_word, products
 
 
-def describe(case, outcome, settings, twiddle, samples):
+FORMAT_NAMES = ("the present format (sign and magnitude)",
+                "the second-source format (offset binary, I and Q swapped at the pins)")
+
+
+def describe(case, outcome, settings, twiddle, samples, reference_outcome=None):
     spacing = " and ".join(f"{value:g}" for value in sorted({planted.spacing
                                                             for planted in case.planted}))
     lines = [f"CAP_MS {case.cap_ms}, COH_MS {case.coh_ms}, NBINS {case.nbins}, "
@@ -231,6 +284,8 @@ def describe(case, outcome, settings, twiddle, samples):
         lines += square_wave_notes(wave, settings, twiddle, samples)
     if any(any(planted.flags) for planted in satellites):
         lines += flag_sources(satellites, settings, twiddle, samples)
+    if case.reference is not None:
+        lines += format_notes(case, outcome, reference_outcome, settings, twiddle, samples)
     lines.append("Expected (from results.hex):")
     for planted in case.planted:
         word0 = outcome["results"][planted.slot * chain.RESULT_WORDS]
@@ -240,6 +295,60 @@ def describe(case, outcome, settings, twiddle, samples):
     lines.append(f"STATUS flags {outcome['status']:#06x}; nominal BIN_CYCLES "
                  f"{chain.bin_cycles(case.coh_ms)}, CODE_CYCLES {chain.code_cycles()} "
                  f"(without fill).")
+    return lines
+
+
+def format_notes(case, outcome, reference_outcome, settings, twiddle, samples):
+    """Which format the capture and the search use, and how the results compare."""
+    lines = [f"Capture: the signal of {case.reference} in "
+             f"{FORMAT_NAMES[case.capture_format]}. samples.hex and capture.hex hold "
+             "the raw pin bits, which is also what the CAP window reads back.",
+             f"Search: CONFIG.FE_FORMAT {case.fe_format}, which decodes the samples "
+             f"as {FORMAT_NAMES[case.fe_format]}."]
+    if case.capture_format == case.fe_format:
+        lines.append(f"results.hex and status.hex equal those of {case.reference}.")
+        return lines
+    values = (-3, -1, 1, 3)
+    coding = (gen_capture.OFFSET_BINARY_CODE if case.capture_format
+              else gen_capture.SIGN_MAGNITUDE_CODE)
+    decoding = chain.OFFSET_BINARY_VALUE if case.fe_format else chain.SAMPLE_VALUE
+    misread = [decoding[coding[value]] for value in values]
+    lines.append(f"Every searched slot's results differ from those of {case.reference}. "
+                 "I and Q change places, and the levels "
+                 + ", ".join(f"{value:+d}" for value in values) + " read as "
+                 + ", ".join(f"{value:+d}" for value in misread) + ", so the signal "
+                 "arrives conjugated, at the opposite Doppler.")
+    decoded = np.array([chain.sample_iq(sample, case.fe_format) for sample in samples])
+    table = [fft.twiddle_from_word(word) for word in twiddle]
+    written = chain.capture_words(settings.cap_ms) * 8
+    lines.append(f"The misread levels also have a mean of {decoded[:, 0].mean():.3f} in I "
+                 f"and {decoded[:, 1].mean():.3f} in Q (a symmetric noise takes +-1 more "
+                 "often than +-3, and the two formats order the levels differently). The "
+                 "carrier wipe turns that offset into a tone at minus the bin's frequency. "
+                 f"The largest forward stage word of the first ms of bin 0, against the "
+                 f"{settings.fft_w}-bit limit {(1 << (settings.fft_w - 1)) - 1}:")
+    for planted in case.planted:
+        first = planted.slot * chain.RESULT_WORDS
+        assist = chain.Assistance(gen_capture.assist_words(
+            planted.prn, planted.step, planted.first_doppler, planted.spacing,
+            planted.doppler_rate, planted.start))
+        points_re, points_im = chain.resample(samples, written, settings.coh_ms,
+                                              assist.step, assist.start,
+                                              assist.bin_frequency(0), assist.rate,
+                                              settings.fe_format)
+        stages = []
+        fft.transform(points_re[:fft.POINTS], points_im[:fft.POINTS], False,
+                      settings.scale_fwd, settings.fft_w, table, False, stages)
+        word0 = outcome["results"][first]
+        planted_phase = round(planted.satellite.code_phase) % fft.POINTS
+        found = (chain.circular_distance(word0 & 0x7FF, planted_phase) <= 1
+                 and (word0 >> 24) & 7 == planted.best_bin)
+        ratio = outcome["results"][first + 1] / max(outcome["results"][first + 3], 1)
+        right = (reference_outcome["results"][first + 1]
+                 / max(reference_outcome["results"][first + 3], 1))
+        lines.append(f"  slot {planted.slot}: forward {max(stages)}, planted code phase "
+                     f"and best bin {'found' if found else 'not found'}, peak over noise "
+                     f"{ratio:.1f} (with FE_FORMAT {case.capture_format}: {right:.1f})")
     return lines
 
 
@@ -262,7 +371,7 @@ def flag_sources(satellites, settings, twiddle, samples):
             points_re, points_im = chain.resample(samples, written, settings.coh_ms,
                                                   assist.step, assist.start,
                                                   assist.bin_frequency(bin_index),
-                                                  assist.rate)
+                                                  assist.rate, settings.fe_format)
             stages = []
             original = fft.transform
 
@@ -333,21 +442,41 @@ def square_wave_notes(wave, settings, twiddle, samples):
     ]
 
 
-def found_faults(case, outcome):
-    """Planted code phase (within 1 point), best bin and flags of every slot."""
+def found_faults(case, outcome, reference_outcome=None):
+    """Planted code phase (within 1 point), best bin and flags of every slot.
+
+    A case that reuses another's signal must give the same result file when
+    it decodes the capture in its own format, and a different word in every
+    planted slot when it does not. The planted phase and bin are then not
+    asked for.
+    """
     faults = []
     status = 0
+    misread = case.reference is not None and case.capture_format != case.fe_format
+    if case.reference is not None:
+        if reference_outcome is None:
+            faults.append(f"{case.name}: no outcome of {case.reference} to compare with")
+        elif not misread and (outcome["results"] != reference_outcome["results"]
+                              or outcome["status"] != reference_outcome["status"]):
+            faults.append(f"{case.name}: results differ from {case.reference}")
+        elif misread:
+            for planted in case.planted:
+                first = planted.slot * chain.RESULT_WORDS
+                words = slice(first, first + chain.RESULT_WORDS)
+                if outcome["results"][words] == reference_outcome["results"][words]:
+                    faults.append(f"{case.name} slot {planted.slot}: results equal "
+                                  f"{case.reference}'s in the other format")
     for planted in case.planted:
         word0 = outcome["results"][planted.slot * chain.RESULT_WORDS]
         if not word0 >> 31:
             faults.append(f"{case.name} slot {planted.slot}: result not valid")
-        if isinstance(planted, Planted):
+        if isinstance(planted, Planted) and not misread:
             phase = word0 & 0x7FF
             planted_phase = round(planted.satellite.code_phase) % fft.POINTS
             if chain.circular_distance(phase, planted_phase) > 1:
                 faults.append(f"{case.name} slot {planted.slot}: code phase {phase}, "
                               f"planted {planted.satellite.code_phase:g}")
-        if (word0 >> 24) & 7 != planted.best_bin:
+        if (word0 >> 24) & 7 != planted.best_bin and not misread:
             faults.append(f"{case.name} slot {planted.slot}: best bin "
                           f"{(word0 >> 24) & 7}, planted {planted.best_bin}")
         flags = (word0 >> 30 & 1, word0 >> 29 & 1, word0 >> 28 & 1)
@@ -369,12 +498,15 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     faults = []
+    outcomes = {}
     for case in CASES_LIST:
         settings, twiddle, assist, samples, outcome = build(case)
-        notes = describe(case, outcome, settings, twiddle, samples)
+        outcomes[case.name] = outcome
+        reference = outcomes.get(case.reference)
+        notes = describe(case, outcome, settings, twiddle, samples, reference)
         case_files.write_case(os.path.join(args.out, case.name), case.description,
                               settings, twiddle, assist, samples, outcome, notes)
-        case_faults = found_faults(case, outcome)
+        case_faults = found_faults(case, outcome, reference)
         faults += case_faults
         print(("PASS " if not case_faults else "FAIL ") + case.name)
         for line in notes[-len(case.planted) - 1:]:

@@ -58,7 +58,8 @@ step model_r1_bad_map rejects python3 model/r1_check.py --map bit0
 step model_units python3 -m unittest discover -s model/tests
 step model_cases python3 model/run_case.py tests/cases/workload_4ms tests/cases/bin_1ms \
   tests/cases/bin_2ms tests/cases/bin_3ms tests/cases/multi_5bins tests/cases/multi_1ms \
-  tests/cases/saturation tests/cases/coh_sat
+  tests/cases/saturation tests/cases/coh_sat tests/cases/second_source_1ms \
+  tests/cases/second_source_as_present tests/cases/present_as_second_source
 
 # Specification's function checks at both levels, coverage since RTL freeze.
 # The chip's takes longest, so it runs beside everything else.

@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(HERE, ".."))
 import case_files  # noqa: E402
 import chain  # noqa: E402
 import fft  # noqa: E402
+import gen_capture  # noqa: E402
 import make_cases  # noqa: E402
 import run_case  # noqa: E402
 
@@ -64,6 +65,22 @@ class CaptureTest(unittest.TestCase):
         self.assertEqual(chain.capture_address(8 * 1024 + 9), (1, 1))
         self.assertEqual(chain.sample_iq(0b0011), (1, -3))
         self.assertEqual(chain.sample_iq(0b1000), (-1, 1))
+
+    def test_second_source_decode(self):
+        # offset binary, I in bits [1:0] and Q in bits [3:2]
+        self.assertEqual(chain.sample_iq(0b0011, 1), (3, -3))
+        self.assertEqual(chain.sample_iq(0b1001, 1), (-1, 1))
+        self.assertEqual(chain.sample_iq(0b0110, 1), (1, -1))
+        for nibble in range(16):
+            coded = gen_capture.second_source([nibble])[0]
+            self.assertEqual(chain.sample_iq(coded, 1), chain.sample_iq(nibble), nibble)
+        self.assertEqual(sorted(gen_capture.second_source(list(range(16)))),
+                         list(range(16)))
+
+    def test_fe_format_is_config_bit_16(self):
+        self.assertEqual(chain.make_config(1, 1, 2, 1), 0x10010)
+        self.assertEqual(chain.Settings(0x10010, 0, 0x7E0, 7).fe_format, 1)
+        self.assertEqual(chain.Settings(0x0FFEF, 0, 0x7E0, 7).fe_format, 0)
 
 
 class ResamplerTest(unittest.TestCase):
@@ -189,9 +206,32 @@ class CycleTest(unittest.TestCase):
 
 class CaseTest(unittest.TestCase):
     def test_cases_find_the_planted_satellites(self):
+        outcomes = {}
         for case in make_cases.CASES_LIST:
             outcome = make_cases.build(case)[4]
-            self.assertEqual(make_cases.found_faults(case, outcome), [], case.name)
+            outcomes[case.name] = outcome
+            self.assertEqual(make_cases.found_faults(case, outcome,
+                                                     outcomes.get(case.reference)),
+                             [], case.name)
+
+    def test_format_cases_check_against_their_reference(self):
+        cases = {case.name: case for case in make_cases.CASES_LIST}
+        reference = make_cases.build(cases["bin_1ms"])[4]
+        matched = make_cases.build(cases["second_source_1ms"])[4]
+        misread = make_cases.build(cases["second_source_as_present"])[4]
+        self.assertEqual(matched["results"], reference["results"])
+        self.assertEqual(make_cases.found_faults(cases["second_source_1ms"], matched,
+                                                 reference), [])
+        # a matched search that differs, a misread one that does not
+        bad = dict(matched, results=list(matched["results"]))
+        bad["results"][7 * chain.RESULT_WORDS + 3] ^= 1
+        self.assertNotEqual(make_cases.found_faults(cases["second_source_1ms"], bad,
+                                                    reference), [])
+        self.assertNotEqual(make_cases.found_faults(cases["second_source_as_present"],
+                                                    dict(misread, results=reference["results"]),
+                                                    reference), [])
+        self.assertNotEqual(make_cases.found_faults(cases["second_source_1ms"], matched),
+                            [])
 
     def test_case_files_match_the_model(self):
         for case in make_cases.CASES_LIST:
