@@ -1,5 +1,5 @@
-oderzo, mended metal fill (not yet through the kit's deck)
-==========================================================
+oderzo, mended metal fill through the kit's deck
+================================================
 
 The whole run ``oderzo_signoff_3`` failed DRC on 4,700 markers of the fill
 pass that fills the strips between wires: pieces narrower than 1 um
@@ -20,5 +20,41 @@ fill layers gave exactly the deck's counts on the failed GDS (398, 224, 610,
 297, 682, 494, 1,251 and 744 markers). Its result on the mended GDS is
 no marker on any of Metal2 to Metal5.
 
-The kit's deck has not been run on the mended GDS: the whole-chip DRC takes
-about 50 minutes, and the item stays in signoff/pending until it has.
+The kit's deck then ran alone on the mended GDS of the layout of
+``oderzo_signoff_3`` (``signoff run signoff/oderzo.toml --only drc``, 8
+threads, 2,771 s). Its items all passed, and the only miss was the pending row
+itself::
+
+    FAIL  drc          3 of 4 items passed, 2771 s
+            fail pending/rule/*: nothing fails under the pending row oderzo:drc:rule/*: remove the row
+            note: not counted: 705 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The 705 markers lie inside the kit's pad cells, where a bond pad meets its pad
+cell, and the deck does not count them. The pending row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - ``oderzo_signoff_3``
+     - mended fill
+   * - M2Fil.a1 / M2Fil.b (width, space)
+     - 398 / 224
+     - 0 / 0
+   * - M3Fil.a1 / M3Fil.b
+     - 610 / 297
+     - 0 / 0
+   * - M4Fil.a1 / M4Fil.b
+     - 682 / 494
+     - 0 / 0
+   * - M5Fil.a1 / M5Fil.b
+     - 1,251 / 744
+     - 0 / 0
+   * - lowest Metal2 density window (25% or more)
+     - 24.0% at ``030a4d9``, passed at ``ff3a31d``
+     - 28.5%
+   * - total
+     - 4,700
+     - 0
+
+The whole run of the closure judges the same fill on the rebuilt layout.
