@@ -236,13 +236,17 @@ for number in METALS:
         # What the lattices leave, opened to 1 um and cut on a 5 um grid into
         # pieces of at most 4.58 um (MFil.a2). A piece that is narrower than
         # 1 um anywhere, or closer than 0.42 um to another fill shape or to
-        # itself (MFil.a1, MFil.b), is left out.
+        # itself (MFil.a1, MFil.b), is left out. The markers are grown by one
+        # database unit: where two pieces touch at a corner, both edges of a
+        # marker lie on one line, and its polygon would have no area and
+        # touch nothing.
         rest = region.sized(-units(0.5)).sized(units(0.5))
         rest &= grid(tile)
         rest.merge()
         near = flat((number, FILL_DATATYPE), tile.enlarged(units(1), units(1)))
-        bad = rest.width_check(units(1.0)).polygons()
-        bad += (rest + near).space_check(units(METAL_SPACE)).polygons()
+        both = rest + near
+        bad = both.width_check(units(1.0)).polygons(1)
+        bad += both.space_check(units(METAL_SPACE)).polygons(1)
         pieces = rest.not_interacting(bad)
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(pieces)
     filled = db.Region(top.begin_shapes_rec(layout.layer(number, FILL_DATATYPE)))
