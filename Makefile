@@ -335,3 +335,6 @@ include flow/handoff.mk
 
 # pictures for the documents (make bonding-diagram)
 include doc/doc.mk
+
+# the engineering change on the signed-off chip (make eco-src, eco-synth, eco, eco-equivalence)
+include eco/eco.mk
