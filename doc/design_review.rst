@@ -61,14 +61,14 @@ The last column says what has been run so far, and what has not.
      - critical
      - The floorplan script derives the die from the core as core + 2 x (seal
        ring + bond pad + pad + core ring and gap), about 2.30 mm.
-     - The floorplan script derives the die (2303 x 2283 um around the frozen 1609.0 x 1587.6 um core), and the floorplan check holds the placed design to its targets (21 of 21 in ``oderzo_signoff_3``'s layout). The chip's whole sign-off DRC (``oderzo_signoff_3``) found no rule broken but the metal fill's width and spacing, so the die clears pads, bond pads and seal ring.
+     - The floorplan script derives the die (2303 x 2283 um around the frozen 1609.0 x 1587.6 um core), and the floorplan check holds the placed design to its targets (21 of 21 in ``oderzo_signoff_3``'s layout). The chip's whole sign-off run ``oderzo_signoff_5`` passes DRC, so the die clears pads, bond pads and seal ring, and its goal holds the die area to the frozen 5,257,749 um2.
    * - R7
      - Every output drives 10 pF, over the output pads' Liberty limit of
        2.10 pF (16 mA) and 2.63 pF (30 mA) at the slow corner.
      - major
      - The board load stays 10 pF, within the pads' tables (15 pF), and each
        output pad's outside pin is listed as a macro pin with that reason.
-     - The chip's sign-off configuration lists the seven output pads' outside pins. The chip's whole sign-off run (``oderzo_signoff_3``) holds them to the pads' tables, and its electrical check passes (19 of 19).
+     - The chip's sign-off configuration lists the seven output pads' outside pins. The chip's whole sign-off runs (``oderzo_signoff_3`` and ``oderzo_signoff_5``) hold them to the pads' tables, and their electrical checks pass.
    * - R8
      - The ``fe_clk`` reset synchronizer needs FE_CLK edges, which may not
        come before FE_EN is set, so a capture could start against a packer
@@ -116,4 +116,4 @@ The last column says what has been run so far, and what has not.
      - major
      - The ``shift`` mode's constraints leave SCAN_EN free, with every
        register on ``core_clk``, so the capture cycle is timed at 40 ns.
-     - The shift mode's constraints leave SCAN_EN free with every register on ``core_clk``. Both levels' whole sign-off runs time the shift mode so; at the chip the only setup miss in any mode is one scan path (-2.19 ns, pending).
+     - The shift mode's constraints leave SCAN_EN free with every register on ``core_clk``. Both levels' whole sign-off runs time the shift mode so. The first chip run missed one scan path by 2.19 ns, which the scan stitch by clock removed; in ``oderzo_signoff_5`` the shift mode's worst setup slack is +3.889 ns at the slow corner.

@@ -259,21 +259,16 @@ output. The models have some limits that a reader should know:
 Sign-off status
 ---------------
 
-The partition ``fft_engine`` is signed off, since its whole sign-off run gives
-SIGNOFF PASS (``fft_engine_route_3``, again in the run at commit ``ff3a31d``).
-The chip is not signed off. Its whole run at ``ff3a31d`` (``oderzo_signoff_3``)
-passes 28 checks, among them timing in both modes at every corner (setup
-+1.262 ns, hold +0.073 ns), electrical rules, crossings, equivalence,
-gate-level runs, LVS, IR drop, power (42.35 mW in the workload) and the macro
-views.
+Both levels are signed off. One whole run from a fresh clone of commit
+``3800684`` (``oderzo_signoff_5``, ``fft_engine_route_4``) gives SIGNOFF PASS
+at ``fft_engine`` (setup +2.401 ns, hold +0.077 ns) and at the chip (setup
++1.241 ns, hold +0.078 ns, both modes at every corner, DRC and LVS clean,
+43.02 mW in the workload), and every project script passes but the listed
+1 ms bin.
 
-Three items are open. The chip's DRC failed on 4,700 markers of the metal
-fill's width and spacing, and the fill has since been mended, but the kit's
-deck has not been run on the mended GDS. The sign-off limit on the top signal
-layer (Metal5) covers the 24 nets between bond pads and pad cells on
-TopMetal2, so the chip's verdict is at best SIGNOFF OPEN. A 1 ms coherent bin
-takes 24,638 cycles in the testbench's bins run, against 20,000 (design review
-R3). Beside these, the scan shift simulation has no delays, so the lockup
-latches' hold margin rests on the shift mode's timing alone. The chip's LEF
-and timing models are made by the hand-off and are not judged by any sign-off
-check, and the engineering-change chip has no sign-off run yet.
+A 1 ms coherent bin takes 24,638 cycles in the testbench's bins run, against
+20,000 (design review R3), so a host that needs 1 ms bins gets them at about
+81% of the planned rate. The scan shift simulation has no delays, so the
+lockup latches' hold margin rests on the shift mode's timing alone. The chip's
+LEF and timing models are made by the hand-off and are not judged by any
+sign-off check, and the engineering-change chip has no whole sign-off run yet.

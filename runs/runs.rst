@@ -213,3 +213,26 @@ its record.
      - 0
      - 522,471
      - 56.5%
+   * - ``fft_engine_setup_1`` (trial rebuilds) and ``fft_engine_route_4``
+       (setup repair aimed at 2.0 ns, the closure runs)
+     - fft_engine
+     - finish (GDS), sign-off
+     - +2.313
+     - 0
+     - +0.078
+     - 313 (as in ``fft_engine_route_3``); not measured against the full
+       capacity
+     - 0
+     - 153,877
+     - 56.3%
+   * - ``oderzo_signoff_4`` (at ``230d56f``, DRC failed on one fill corner)
+       and ``oderzo_signoff_5`` (at ``3800684``, same layout, mended fill)
+     - oderzo
+     - finish (GDS), sign-off
+     - +1.135
+     - 0
+     - +0.076
+     - 60 (as above); not measured against the full capacity
+     - 0
+     - 528,339
+     - 57.1%

@@ -1,33 +1,33 @@
 name,figure,value
 fft_engine,bench_fft_cycles,11283
-fft_engine,cell_area_um2,153275
+fft_engine,cell_area_um2,153877
 fft_engine,core_area_um2,714338
 fft_engine,die_area_um2,740726
 fft_engine,excepted_endpoints,0
 fft_engine,exceptions,3
-fft_engine,hold_slack_ns,0.065907
+fft_engine,hold_slack_ns,0.077252
 fft_engine,period_ns,9.775
-fft_engine,power_mw,22.5542
-fft_engine,setup_slack_ns,1.32127
+fft_engine,power_mw,22.5948
+fft_engine,setup_slack_ns,2.40107
 fft_engine,synth_cells,7974
 fft_engine,timed_endpoints,7591
-fft_engine,wire_length_um,588131
+fft_engine,wire_length_um,591832
 oderzo,acquisition_cycles,2.72691e+06
 oderzo,bench_bin1_cycles,24638
 oderzo,bench_bin2_cycles,36961
 oderzo,bench_bin3_cycles,51336
 oderzo,bench_bin_cycles,65711
 oderzo,bench_code_cycles,12309
-oderzo,cell_area_um2,522471
+oderzo,cell_area_um2,528339
 oderzo,core_area_um2,1.97661e+06
 oderzo,die_area_um2,5.25775e+06
-oderzo,excepted_endpoints,9898
+oderzo,excepted_endpoints,9900
 oderzo,exceptions,19
-oderzo,hold_slack_ns,0.073302
+oderzo,hold_slack_ns,0.077533
 oderzo,max_delays_ns,74.775
 oderzo,period_ns,9.775
-oderzo,power_mw,42.35
-oderzo,setup_slack_ns,1.2619
-oderzo,synth_cells,23234
-oderzo,timed_endpoints,33002
-oderzo,wire_length_um,1.81969e+06
+oderzo,power_mw,43.0159
+oderzo,setup_slack_ns,1.24063
+oderzo,synth_cells,23219
+oderzo,timed_endpoints,33003
+oderzo,wire_length_um,1.75364e+06

@@ -8,11 +8,13 @@ file that a host reads over SPI. The chip level `oderzo` holds the 48-pad ring,
 eleven SRAMs and the core; the 2048-point FFT, `fft_engine`, is hardened as a
 partition of its own.
 
-![The routed chip (run oderzo_signoff_3, made by make doc-picture-oderzo)](doc/images/oderzo.png)
+![The routed chip (run oderzo_signoff_5, made by make doc-picture-oderzo)](doc/images/oderzo.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the host
-interface [doc/interface.rst](doc/interface.rst) and the review table
-[doc/design_review.rst](doc/design_review.rst). Runs and their records are in
+interface [doc/interface.rst](doc/interface.rst), the review table
+[doc/design_review.rst](doc/design_review.rst), the pad list and bonding
+diagram [doc/pads.rst](doc/pads.rst) and the integration notes
+[doc/integration.rst](doc/integration.rst). Runs and their records are in
 [runs/](runs/runs.rst).
 
 ## RTL freeze
@@ -31,34 +33,35 @@ cell area at 56% of the area left by macros and halos:
 
 ## Targets and results
 
-Figures come from `RECORD=1 make signoff` at commit `ff3a31d`
-(runs/oderzo_signoff_3.rst, runs/fft_engine_route_3.rst): fft_engine gave
-SIGNOFF PASS, and the chip SIGNOFF FAIL with 28 checks passed, the locked top
-layer open and DRC failed on the new metal fill's width and spacing; the DRC
-row comes from the run on the mended fill (runs/oderzo_drc_1.rst). Cell counts
-come from the runs named.
+Figures come from one `RECORD=1 make signoff` in a fresh clone at commit
+`3800684` (runs/oderzo_signoff_5.rst, runs/fft_engine_route_4.rst): SIGNOFF
+PASS at fft_engine and at the chip, in both modes, and every project script
+passing but the listed 1 ms bin. Cell counts come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +1.321 ns | +1.262 ns | sign-off runs |
-| hold, every corner and mode, 50 ps | slack >= 0 | +0.066 ns | +0.073 ns | sign-off runs |
-| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.129 ns, hold +0.067 ns | own check |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.401 ns | +1.241 ns | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.077 ns | +0.078 ns | sign-off runs |
+| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.135 ns, hold +0.076 ns | own check |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
-| cells, synthesized / placed at freeze | | 7,974 / 10,673 | 23,234 / 29,906 | sign-off runs |
+| cells, synthesized / placed | | 7,974 / 10,680 | 23,219 / 30,749 | sign-off runs |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
 | 2 ms bin | 40,000 cycles | | 36,961 | bench bins |
 | 1 ms bin (open, R3) | 20,000 cycles | | 24,638 | bench bins |
 | code transform | | | 12,309 | bench workload |
 | eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | sign-off goals |
-| utilization of the area left by macros and halos | 56% | 55.6% | 56.1% | own check |
-| static IR drop | 1.0% / 2.0%, 3% summed | 0.029% | 0.336% (sum 0.359%) | sign-off runs, own check |
-| grid current, DC limit | 100% | 12.1% | 66.4% | own check |
-| power, workload | | 22.55 mW | 42.35 mW | sign-off runs |
-| DRC / LVS | clean | clean / clean | fill markers at ff3a31d (fill mended, deck not yet rerun) / clean | sign-off runs, runs/oderzo_drc_1.rst |
+| die area, frozen at RTL freeze | 740,727 / 5,257,749 um2 | 740,726 | 5,257,749 | sign-off goals |
+| utilization of the area left by macros and halos | 56% | 55.8% | 56.7% | own check |
+| signals on Metal1 to Metal5, pad connections on the top metals | | sign-off limit | 24 shapes above Metal5, all on pad connections | sign-off routing, own check |
+| static IR drop | 1.0% / 2.0%, 3% summed | 0.030% | 0.338% (sums 0.294% VDD, 0.363% VSS) | sign-off runs, own check |
+| grid current, DC limit | 100% | 12.1% | 66.9% | own check |
+| power, workload | | 22.59 mW | 43.02 mW | sign-off runs |
+| DRC / LVS | clean | clean / clean | clean / clean | sign-off runs |
 | coverage lines / branches | 90% | 100% / 100% | 98.5% / 95.6% | sign-off runs |
 | mutants, all / control | 85% / 70% | 28 of 30 / 19 of 20 | 27 of 30 / 16 of 20 | sign-off runs, runs/mutants.rst |
-| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,417-1,419 flops, 2 lockup latches | own scan shift simulation |
+| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,419 flops, 2 lockup latches | own scan shift simulation |
+| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.345 ns, 51,402 sites (93,264 um2) | make eco-room |
 
 ## Closed and open
 
@@ -73,44 +76,42 @@ Closed:
   lockup latches where a chain changes clock, and a scan shift simulation at
   25 MHz through every chain (seen to fail on a broken chain and on three bad
   lockup latch cases).
-- Both levels built to GDS in both modes: clock trees, repair at the slow and
-  fast corners, antennas, fill, seal ring and metal fill at the chip.
-- ``fft_engine`` is signed off: its whole run gives SIGNOFF PASS.
-- The chip's whole run passes 28 checks: timing in both modes at every
-  corner, electrical rules, crossings, equivalence with synthesis and RTL,
-  gate-level runs, LVS, IR drop, power, coverage, mutants and the macro views.
+- Both levels signed off: one whole run from a fresh clone gives SIGNOFF PASS
+  at fft_engine and at the chip, with timing in both modes at every corner,
+  DRC and LVS clean, and the die areas fixed at RTL freeze.
+- The chip's DRC: the metal fill leaves out every piece that breaks the fill
+  width or spacing, a corner contact included (runs/oderzo_drc_1.rst,
+  runs/oderzo_signoff_4.rst).
+- Signal layers: the chip's limits leave them to the project's own check,
+  which holds every signal shape above Metal5 to the 24 pad connections on
+  TopMetal2; fft_engine keeps its Metal5 limit.
 - The project's own checks in `make signoff`: flat timing, utilization, the
-  IR sum, grid current, the four-state reset check and clock-path slew pass;
-  the throughput check keeps the 1 ms bin open.
+  IR sum, grid current, the four-state reset check, signal layers and
+  clock-path slew pass; the throughput check keeps the 1 ms bin open.
+- fft_engine's setup slack: the drop from +2.03 to +1.32 ns came from the
+  repair undoing optional sizing beyond its 0.05 ns aim; with the aim at
+  2.0 ns it signs off at +2.40 ns (runs/fft_engine_setup_1.rst).
 
 Open:
 
 - The 1 ms bin takes 24,638 cycles against 20,000 per coherent millisecond.
   This conflict within the requirements (design review R3) has no fix within
-  the architecture and stays an open item of the throughput check.
-- The locked limit `top_layer = "Metal5"` applies to every signal net, while
-  the requirements put pad connections on TopMetal1 and TopMetal2; the 24 port
-  nets between bond pads and pad cells on TopMetal2 stay in signoff/pending
-  with that reason, so the chip's verdict is at best SIGNOFF OPEN.
-- The chip's DRC: the whole run at `ff3a31d` failed 4,700 width and spacing
-  markers of the metal fill's new pass between wires. The pass now leaves out
-  every piece that breaks either rule, which a scratch check confirms on
-  Metal2 to Metal5, but the kit's deck has not been run on the mended GDS; the item
-  stands in signoff/pending.
+  the architecture: the bin's forward and inverse transforms alone take 22,528
+  cycles at one butterfly per cycle. It stays in signoff/pending and fails the
+  throughput check.
 - fft_engine's outline is 1.31 : 1, not near-square: two 416.64 um banks and
   the gap through which its ports enter set its width (see
   runs/rtl_freeze.rst).
+- Global routing reports congestion over the capacity that it keeps (the
+  chip's route stage: 60), while detailed routing ends with no violation.
 - The own grid current check judges a pad cell's pin shapes at the layer's
   least width, far narrower than they are drawn; its figure at the bond pad
-  junctions (66%) is therefore pessimistic, and no finer model was made.
+  junctions (67%) is therefore pessimistic, and no finer model was made.
 - The scan shift simulation has no delays: the lockup latches' hold margin is
   judged by the shift mode's timing, not by the simulation.
 - The chip's placed and routed netlist is compared with its RTL by the
   sign-off command's equiv and rtl checks, not by the own equivalence step in
   CI, which covers fft_engine only.
-
-Nothing here is signed off until the sign-off command says SIGNOFF PASS at
-both levels.
 
 ## Building and testing
 
@@ -123,7 +124,11 @@ pin reset rule. `make signoff` rebuilds both levels to GDS and runs the
 sign-off command and the project's own checks; `RECORD=1 make signoff` also
 renews each level's row in runs/signoff.csv
 (see [flow/README.rst](flow/README.rst) and
-[flow/checks/README.rst](flow/checks/README.rst)).
+[flow/checks/README.rst](flow/checks/README.rst)). `make handoff` gathers
+each finished level's GDS, LEF, Liberty, netlist, SPEF and SDC under
+build/handoff, `make bonding-diagram` draws the bonding diagram from the
+routed chip, and `make eco-room LEVEL=oderzo` reports the room for the
+front-end format change at the capture read registers.
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its SIGNOFF PASS is signed off. Synthesis, place and route,
