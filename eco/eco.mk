@@ -1,4 +1,5 @@
-# Engineering change of the chip: make eco-src, eco-synth, eco, eco-equivalence
+# Engineering change of the chip: make eco-src, eco-synth, eco, eco-equivalence,
+# then signoff-eco and the own checks on its layout
 
 include tools/eco.mk
 
@@ -10,6 +11,7 @@ ECO_START := build/$(ECO_LEVEL)
 ECO_RESULT := build/$(ECO_LEVEL)_eco
 
 ECO_TARGETS := eco-src eco-synth eco eco-equivalence
+ECO_TARGETS += eco-design signoff-eco scan-sim-eco signal-layers-eco utilization-eco
 .PHONY: $(ECO_TARGETS)
 
 ifndef LEVEL
@@ -106,5 +108,38 @@ eco-equivalence: $(ECO_RESULT)/5_route.odb
 	$(ECO_SOURCE_MAKE) $(ECO_NETLIST_EQUIVALENCE) eco-netlist-equivalence \
 	  RTL_FILES=$(abspath $(ECO_SYNTH)/1_synth.v) NETLIST=$(abspath $(ECO_SYNTH)/6_final.logic.v) \
 	  FOLDER=$(abspath $(ECO_SYNTH)/equivalence/6_final)
+
+# Sign-off reads a design's files from the project's root, so the copy's
+# description is written again with its RTL, bench and specification paths
+# in the copy. The bench's case files stay where they are.
+ECO_DESIGN := $(ECO_SYNTH)/$(ECO_LEVEL)_eco.json
+
+eco-design:
+	@test -r $(ECO_SOURCE)/designs/$(ECO_LEVEL).json || { echo "eco-design: no patched copy, run make eco-src"; exit 1; }
+	$(PYTHON_EXE) -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); root = sys.argv[3] + "/"; \
+	  moved = lambda paths: [root + path for path in paths]; \
+	  design["files"] = moved(design["files"]); design["inc"] = moved(design["inc"]); \
+	  design["bench"]["files"] = moved(design["bench"]["files"]); design["bench"]["inc"] = moved(design["bench"]["inc"]); \
+	  design["spec"] = root + design["spec"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	  $(ECO_SOURCE)/designs/$(ECO_LEVEL).json $(ECO_DESIGN) $(ECO_SOURCE)
+
+# whole sign-off of the changed layout; RECORD=1 renews its own row in
+# runs/signoff.csv
+signoff-eco: eco-design
+	$(SIGNOFF) run signoff/$(ECO_LEVEL)_eco.toml --out build/signoff/$(ECO_LEVEL)_eco -j 8 $(if $(filter 1,$(RECORD)),--record)
+
+# the project's own checks on the changed layout, with outputs of their own
+scan-sim-eco:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) SCAN_OUT_DIR=build/scan/$(ECO_LEVEL)_eco scan-sim
+
+ECO_CHECKS = $(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) CHECKS_OUT=build/checks/$(ECO_LEVEL)_eco
+
+signal-layers-eco:
+	$(ECO_CHECKS) signal-layers-level
+
+utilization-eco:
+	$(ECO_CHECKS) utilization-level
 
 endif

@@ -28,14 +28,22 @@ step() {
 step signoff_fft_engine make signoff-fft_engine
 step signoff_oderzo make signoff-oderzo
 
+# the engineering change on the signed-off chip, then its own sign-off
+step eco make eco
+step eco_equivalence make eco-equivalence
+step signoff_oderzo_eco make signoff-eco
+
 # the project's own checks
 step scan_sim_fft_engine make scan-sim-fft_engine
 step scan_sim_oderzo make scan-sim-oderzo
+step scan_sim_oderzo_eco make scan-sim-eco
 step scan_sim_broken_fft_engine make scan-sim-broken-fft_engine
 step scan_sim_lockup_case make scan-sim-lockup LEVEL=oderzo
 step eco_room make eco-room LEVEL=oderzo
 step signoff_scripts make signoff-scripts
 step signoff_scripts_bad_inputs make signoff-scripts-test
+step signal_layers_oderzo_eco make signal-layers-eco
+step utilization_oderzo_eco make utilization-eco
 
 echo
 if [ "$failed" -gt 0 ]; then
