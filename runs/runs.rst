@@ -236,3 +236,14 @@ its record.
      - 0
      - 528,339
      - 57.1%
+   * - ``oderzo_eco_1`` (the front-end format change on the layout of
+       ``oderzo_signoff_5``)
+     - oderzo_eco
+     - finish (GDS), sign-off
+     - +1.135
+     - 0
+     - +0.076
+     - not measured (incremental global route)
+     - 0
+     - 529,141
+     - 57.2%

@@ -63,6 +63,23 @@ passing but the listed 1 ms bin. Cell counts come from the runs named.
 | scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,419 flops, 2 lockup latches | own scan shift simulation |
 | room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.345 ns, 51,402 sites (93,264 um2) | make eco-room |
 
+## Engineering change
+
+The second-source front-end format (CONFIG[16] FE_FORMAT) is a patch in
+`eco/` and a scripted stage on the signed-off chip (runs/oderzo_eco_1.rst,
+`RECORD=1 make signoff-eco` at commit `0c43c0c`): SIGNOFF PASS oderzo_eco,
+31 checks, at the chip's limits.
+
+| figure | frozen chip | with the change |
+|---|---|---|
+| setup / hold, worst corner | +1.241 / +0.078 ns | +1.241 / +0.078 ns |
+| setup from the capture read registers into the resampler | +6.725 ns | +5.846 ns |
+| cells added / removed / resized, of 30,749 placed | | 128 / 69 / 0 (0.64%, limit 2%) |
+| outline, pins, pin order, placement of kept cells | | unchanged (frozen check) |
+| DRC / LVS | clean / clean | clean / clean |
+| equivalence | | patched synthesis = patched RTL, changed netlist = patched synthesis |
+| power, workload | 43.02 mW | 43.03 mW |
+
 ## Closed and open
 
 Closed:
@@ -94,6 +111,10 @@ Closed:
 
 Open:
 
+- Release 1.0 is not made: the release run (`make signoff` with the change,
+  from a fresh clone, then `signoff run --release` at every level) has not
+  run. The change's sign-off ran on the chip databases of the closure run in
+  a working build.
 - The 1 ms bin takes 24,638 cycles against 20,000 per coherent millisecond.
   This conflict within the requirements (design review R3) has no fix within
   the architecture: the bin's forward and inverse transforms alone take 22,528
