@@ -271,4 +271,6 @@ A 1 ms coherent bin takes 24,638 cycles in the testbench's bins run, against
 81% of the planned rate. The scan shift simulation has no delays, so the
 lockup latches' hold margin rests on the shift mode's timing alone. The chip's
 LEF and timing models are made by the hand-off and are not judged by any
-sign-off check, and the engineering-change chip has no whole sign-off run yet.
+sign-off check. The chip with the front-end format change signs off on its own
+configuration (SIGNOFF PASS oderzo_eco, 0.64% of cells changed), run on the
+closure run's databases in a working build, not yet from a fresh clone.
