@@ -12,12 +12,43 @@ ECO_RESULT := build/$(ECO_LEVEL)_eco
 
 ECO_TARGETS := eco-src eco-synth eco eco-equivalence
 ECO_TARGETS += eco-design signoff-eco scan-sim-eco signal-layers-eco utilization-eco
-.PHONY: $(ECO_TARGETS)
+ECO_CHIP_CHECKS := flat-timing-eco ir-drop-eco grid-current-eco reset-x-eco
+.PHONY: $(ECO_TARGETS) $(ECO_CHIP_CHECKS)
+ECO_CHECKS_OUT := build/checks/$(ECO_LEVEL)_eco
 
 ifndef LEVEL
 
 $(ECO_TARGETS):
 	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) $@
+
+# The chip's own checks on the changed layout, with fft_engine's signed-off
+# layout and sign-off run beside it as in make signoff-scripts
+flat-timing-eco:
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) CHECKS_OUT=$(ECO_CHECKS_OUT) flat-timing-level
+
+ir-drop-eco:
+	$(CHECK_PYTHON) flow/checks/ir_drop.py $(IR_DROP_LIMIT_PCT) \
+	  $(foreach level,$(PARTITION_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)) $(ECO_LEVEL)_eco=$(SIGNOFF_OUT)/$(ECO_LEVEL)_eco
+
+grid-current-eco:
+	@status=0; \
+	for level in $(PARTITION_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level CHECKS_OUT=$(ECO_CHECKS_OUT) grid-shapes-level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) CHECKS_OUT=$(ECO_CHECKS_OUT) grid-shapes-level || status=1; \
+	$(CHECK_PYTHON) flow/checks/grid_current.py $(TECH_LEF) \
+	  $(foreach level,$(PARTITION_LEVELS),$(level) $(ECO_CHECKS_OUT)/$(level)/grid_shapes.txt $(SIGNOFF_OUT)/$(level)/ir) \
+	  $(ECO_LEVEL)_eco $(ECO_CHECKS_OUT)/$(ECO_LEVEL)/grid_shapes.txt $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco/ir \
+	  || status=1; \
+	exit $$status
+
+# the patched RTL, then the changed layout's netlist with the partition's
+reset-x-eco:
+	@test -d $(ECO_SOURCE)/rtl || { echo "FAIL reset-x-eco: no patched copy, run make eco-src"; exit 1; }
+	$(MAKE) --no-print-directory CHECKS_OUT=$(ECO_CHECKS_OUT) \
+	  RESET_X_RTL="$(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*.v $(ECO_SOURCE)/rtl/fft_engine/*.v $(ECO_SOURCE)/rtl/core/*.v))" \
+	  RESET_X_NETLISTS="$(foreach level,$(PARTITION_LEVELS),build/$(level)/6_final.v) $(ECO_RESULT)/6_final.v flow/checks/bondpad_70x70.v" \
+	  reset-x
 
 else ifeq ($(LEVEL),$(ECO_LEVEL))
 

@@ -44,6 +44,10 @@ step signoff_scripts make signoff-scripts
 step signoff_scripts_bad_inputs make signoff-scripts-test
 step signal_layers_oderzo_eco make signal-layers-eco
 step utilization_oderzo_eco make utilization-eco
+step flat_timing_oderzo_eco make flat-timing-eco
+step ir_drop_oderzo_eco make ir-drop-eco
+step grid_current_oderzo_eco make grid-current-eco
+step reset_x_oderzo_eco make reset-x-eco
 
 echo
 if [ "$failed" -gt 0 ]; then
