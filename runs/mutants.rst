@@ -28,6 +28,20 @@ and 19 of 20 in ``fft_engine`` (with one and two mutants proved equivalent).
      - the coh_sat case in satellite slot 7
    * - ``fft_engine`` bank port selection
      - loads and reads on four banks at random rows
+   * - ``fft_engine`` read lane 1 selected while its valid bit is low
+       (survivor of the release run)
+     - ``rd_data0``, ``rd_data1``, ``fo_data0`` and ``fo_data1`` must be 0 in
+       every cycle whose valid bit is low, as the specification's fft_engine
+       port timing says; the model and ports runs catch the mutant
+
+The release run of release 1.0 (``runs/release_1.rst``) left one more
+``fft_engine`` survivor that an output shows: lane 1's read data passed through
+while ``rd_valid[1]`` was low. The testbench got the check in the table's last
+row after the release commit. ``signoff run signoff/fft_engine.toml --only
+bench,mutants`` on the new testbench then caught 29 of 30 and 19 of 20, with
+all ten bench runs passing; the same mutant applied by hand to a scratch copy
+fails the model and ports runs with ``rd_data1 00cffb5 with rd_valid[1] low``.
+Each of the other three new lines was seen to fail on a mutant of its own.
 
 These survivors change no output that the specification defines, so no test at
 the pins can catch them. They stay as survivors and are listed here.

@@ -398,6 +398,8 @@ module fft_engine_tb;
       if (rd_q.size() > 0 && rd_q[0].due < cyc) fail("read expectation passed its cycle");
       if (rd_valid[0] === 1'b1 && !want0) fail($sformatf("rd_valid[0] with no read in flight, cycle %0d", cyc));
       if (rd_valid[1] === 1'b1 && !want1) fail($sformatf("rd_valid[1] with no read in flight, cycle %0d", cyc));
+      if (rd_valid[0] === 1'b0 && rd_data0 !== '0) fail($sformatf("rd_data0 %h with rd_valid[0] low, cycle %0d", rd_data0, cyc));
+      if (rd_valid[1] === 1'b0 && rd_data1 !== '0) fail($sformatf("rd_data1 %h with rd_valid[1] low, cycle %0d", rd_data1, cyc));
 
       if (tw_q.size() > 0 && tw_q[0].due == cyc) begin
         tw_exp_t t;
@@ -406,6 +408,8 @@ module fft_engine_tb;
         else if (tw_rdata !== t.data) fail($sformatf("twiddle %0d: got %h, expected %h", t.addr, tw_rdata, t.data));
       end else if (tw_rvalid === 1'b1) fail("tw_rvalid with no read in flight");
 
+      if (fo_valid === 1'b0 && fo_data0 !== '0) fail($sformatf("fo_data0 %h with fo_valid low, cycle %0d", fo_data0, cyc));
+      if (fo_valid === 1'b0 && fo_data1 !== '0) fail($sformatf("fo_data1 %h with fo_valid low, cycle %0d", fo_data1, cyc));
       if (fo_valid === 1'b1 && !fo_ignore) begin
         if (!fo_expect) fail($sformatf("fo_valid outside a stream transform, cycle %0d", cyc));
         else begin
