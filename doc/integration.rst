@@ -259,18 +259,18 @@ output. The models have some limits that a reader should know:
 Sign-off status
 ---------------
 
-Both levels are signed off. One whole run from a fresh clone of commit
-``3800684`` (``oderzo_signoff_5``, ``fft_engine_route_4``) gives SIGNOFF PASS
-at ``fft_engine`` (setup +2.401 ns, hold +0.077 ns) and at the chip (setup
+This is release 1.0, commit ``ee4a554``. Its release run rebuilt every level
+from a fresh clone and gives SIGNOFF PASS, with the release bars too, at
+``fft_engine`` (setup +2.401 ns, hold +0.077 ns), at the frozen chip (setup
 +1.241 ns, hold +0.078 ns, both modes at every corner, DRC and LVS clean,
-43.02 mW in the workload), and every project script passes but the listed
-1 ms bin.
+43.02 mW in the workload) and at the chip with the front-end format change
+(0.64% of cells changed, same slacks, 43.03 mW). Every project script passes
+but the listed 1 ms bin.
 
 A 1 ms coherent bin takes 24,638 cycles in the testbench's bins run, against
 20,000 (design review R3), so a host that needs 1 ms bins gets them at about
 81% of the planned rate. The scan shift simulation has no delays, so the
 lockup latches' hold margin rests on the shift mode's timing alone. The chip's
 LEF and timing models are made by the hand-off and are not judged by any
-sign-off check. The chip with the front-end format change signs off on its own
-configuration (SIGNOFF PASS oderzo_eco, 0.64% of cells changed), run on the
-closure run's databases in a working build, not yet from a fresh clone.
+sign-off check. The release runs' DRC left out the kit's extra rules, as the sign-off command
+does for a release of over 10,000 cells.

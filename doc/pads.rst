@@ -434,7 +434,9 @@ reversed reported 66 crossings and exited with an error, so the test does catch
 a wrong order.
 
 Run on the layout of ``oderzo_signoff_3`` (die 2303 x 2283 um), ``make
-bonding-diagram`` printed:
+bonding-diagram`` printed the lines below. Run again on the layout of the
+release run ``release_1``, it printed the same lines and drew the same
+picture, byte for byte.
 
 .. code-block:: text
 

@@ -247,3 +247,15 @@ its record.
      - 0
      - 529,141
      - 57.2%
+   * - ``release_1`` (release 1.0, commit ``ee4a554``, from a fresh clone:
+       both levels and the change rebuilt, signed off, then the release bars)
+     - fft_engine, oderzo, oderzo_eco
+     - finish (GDS), sign-off, release sign-off
+     - +2.313, +1.135, +1.135 (the same layouts as ``fft_engine_route_4``,
+       ``oderzo_signoff_5`` and ``oderzo_eco_1``)
+     - 0
+     - +0.078, +0.076, +0.076
+     - as in those runs
+     - 0
+     - 153,877, 528,339, 529,141
+     - 56.3%, 57.1%, 57.2%

@@ -17,26 +17,14 @@ diagram [doc/pads.rst](doc/pads.rst) and the integration notes
 [doc/integration.rst](doc/integration.rst). Runs and their records are in
 [runs/](runs/runs.rst).
 
-## RTL freeze
-
-The RTL is frozen at commit `030a4d9` (tree `rtl/` = `90fe922`), after the
-whole pass of `oderzo_signoff_1` and the last changes that it called for; see
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst). From then on an RTL change needs a
-reason from a report, a review finding or a failing test, and CI runs coverage
-beside the mutants. The outline was fixed at the same time from the routed
-cell area at 56% of the area left by macros and halos:
-
-| level | core (um) | die (um) | die_area_um2 |
-|---|---|---|---|
-| fft_engine | 969.12 x 737.10 (1.31 : 1) | 984.72 x 752.22 | 740,726 |
-| oderzo | 1609.0 x 1587.6 (1.01 : 1) | 2303 x 2283 | 5,257,749 |
-
 ## Targets and results
 
-Figures come from one `RECORD=1 make signoff` in a fresh clone at commit
+Figures come from the release run of release 1.0 (commit `ee4a554`,
+runs/release_1.rst), which gave the same figures as the closure run at
 `3800684` (runs/oderzo_signoff_5.rst, runs/fft_engine_route_4.rst): SIGNOFF
-PASS at fft_engine and at the chip, in both modes, and every project script
-passing but the listed 1 ms bin. Cell counts come from the runs named.
+PASS at fft_engine and at the chip, in both modes, with and without the
+release bars, and every project script passing but the listed 1 ms bin. Cell
+counts come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
@@ -59,16 +47,41 @@ passing but the listed 1 ms bin. Cell counts come from the runs named.
 | power, workload | | 22.59 mW | 43.02 mW | sign-off runs |
 | DRC / LVS | clean | clean / clean | clean / clean | sign-off runs |
 | coverage lines / branches | 90% | 100% / 100% | 98.5% / 95.6% | sign-off runs |
-| mutants, all / control | 85% / 70% | 28 of 30 / 19 of 20 | 27 of 30 / 16 of 20 | sign-off runs, runs/mutants.rst |
+| mutants, all / control | 85% / 70% | 28 of 30 / 19 of 20 (29 of 30 with the check added after the release) | 27 of 30 / 16 of 20 | sign-off runs, runs/mutants.rst |
 | scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,419 flops, 2 lockup latches | own scan shift simulation |
 | room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.345 ns, 51,402 sites (93,264 um2) | make eco-room |
+
+## Release 1.0
+
+Release 1.0 is commit `ee4a554`. Its release run (runs/release_1.rst) cloned
+that commit into an empty folder, ran `RECORD=1 make signoff`, which rebuilt
+both levels and the engineering change to GDS and signed them off, and then
+`signoff run --release` on each:
+
+| level | make signoff | --release |
+|---|---|---|
+| fft_engine | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| oderzo (frozen chip) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| oderzo_eco (with the front-end format change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
+
+The project's own checks all pass but the 1 ms bin (see Open). The release
+run reproduced the closure run's layouts: the DEF and netlists of both levels
+are byte for byte those of `oderzo_signoff_5`, and `runs/signoff.csv` came out
+unchanged. Commits after `ee4a554` change no RTL, constraint or layout script.
+They add records and documents, a testbench check that the release run's
+mutant check called for, and the chip's remaining own checks on the changed
+layout (all passing on the release layouts). `git diff ee4a554 -- rtl
+constraints flow/scripts flow/oderzo flow/fft_engine designs signoff eco/fe_format.patch tools`
+shows no change.
 
 ## Engineering change
 
 The second-source front-end format (CONFIG[16] FE_FORMAT) is a patch in
-`eco/` and a scripted stage on the signed-off chip (runs/oderzo_eco_1.rst,
-`RECORD=1 make signoff-eco` at commit `0c43c0c`): SIGNOFF PASS oderzo_eco,
-31 checks, at the chip's limits.
+`eco/` and a scripted stage on the signed-off chip, which `make signoff` runs
+after the frozen levels (runs/oderzo_eco_1.rst). In the release run it
+rebuilt the same change on the rebuilt chip and gave SIGNOFF PASS
+oderzo_eco, 31 checks, at the chip's limits, and SIGNOFF PASS, 32 checks, with the
+release bars (runs/release_1.rst). Both new flops are on scan chain 1.
 
 | figure | frozen chip | with the change |
 |---|---|---|
@@ -79,6 +92,23 @@ The second-source front-end format (CONFIG[16] FE_FORMAT) is a patch in
 | DRC / LVS | clean / clean | clean / clean |
 | equivalence | | patched synthesis = patched RTL, changed netlist = patched synthesis |
 | power, workload | 43.02 mW | 43.03 mW |
+| flat timing across both levels, setup / hold | +1.135 / +0.076 ns | +1.135 / +0.076 ns |
+| IR sums VDD / VSS, grid current | 0.294% / 0.363%, 66.9% | 0.294% / 0.363%, 66.9% |
+| scan chains | 1,418-1,419 flops | 1,418-1,420 flops (0.14% apart) |
+
+## RTL freeze
+
+The RTL is frozen at commit `030a4d9` (tree `rtl/` = `90fe922`), after the
+whole pass of `oderzo_signoff_1` and the last changes that it called for; see
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst). From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and CI runs coverage
+beside the mutants. The outline was fixed at the same time from the routed
+cell area at 56% of the area left by macros and halos:
+
+| level | core (um) | die (um) | die_area_um2 |
+|---|---|---|---|
+| fft_engine | 969.12 x 737.10 (1.31 : 1) | 984.72 x 752.22 | 740,726 |
+| oderzo | 1609.0 x 1587.6 (1.01 : 1) | 2303 x 2283 | 5,257,749 |
 
 ## Closed and open
 
@@ -109,12 +139,19 @@ Closed:
   repair undoing optional sizing beyond its 0.05 ns aim; with the aim at
   2.0 ns it signs off at +2.40 ns (runs/fft_engine_setup_1.rst).
 
+- Release 1.0: from a fresh clone of `ee4a554`, `make signoff` and the
+  release bars give SIGNOFF PASS at fft_engine, the chip and the changed chip
+  (runs/release_1.rst).
+- The engineering change: a patch and a scripted stage on the signed-off
+  database, 0.64% of cells changed, proved equal to the patched RTL in two
+  steps, signed off at the chip's limits, with every own check run on its
+  layout.
+- Hand-off: `make handoff` builds all three levels' views, the pad list and
+  bonding diagram are in doc/pads.rst and the integration notes in
+  doc/integration.rst.
+
 Open:
 
-- Release 1.0 is not made: the release run (`make signoff` with the change,
-  from a fresh clone, then `signoff run --release` at every level) has not
-  run. The change's sign-off ran on the chip databases of the closure run in
-  a working build.
 - The 1 ms bin takes 24,638 cycles against 20,000 per coherent millisecond.
   This conflict within the requirements (design review R3) has no fix within
   the architecture: the bin's forward and inverse transforms alone take 22,528
@@ -132,7 +169,24 @@ Open:
   judged by the shift mode's timing, not by the simulation.
 - The chip's placed and routed netlist is compared with its RTL by the
   sign-off command's equiv and rtl checks, not by the own equivalence step in
-  CI, which covers fft_engine only.
+  CI, which covers fft_engine only. The rtl check is not a full proof: 91 of
+  4,069 compare points in fft_engine and 110 of 14,870 in the chip (the
+  multiplier registers) rest on 20,000 random cycles. For the same reason the
+  change is proved in two steps (patched synthesis against patched RTL, the
+  changed layout against patched synthesis), not directly.
+- The release runs' DRC did not run the kit's extra rules, which the sign-off
+  command leaves out of a release of over 10,000 cells.
+- Release 1.0's fft_engine testbench does not check that the read and stream
+  data are 0 while their valid bits are low, which let one mutant survive in
+  the release run; the check was added after the release commit (29 of 30
+  caught; runs/mutants.rst).
+- The chip bench's runs on the patched RTL take 38.6 to 48 s, at the 40 s
+  guidance for a bench.
+- The kit's antenna deck in a stricter form, in which a diode does not clear a
+  net's ratio, was run because the sign-off command's antenna check does not
+  see a partition's pins. It found no marker in the release chip's GDS (42 minutes,
+  once, runs/release_1.rst). It is not part of `make signoff`, and it was not
+  run on a layout with a known antenna error.
 
 ## Building and testing
 
@@ -141,15 +195,21 @@ and its R1 bank proof, the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the flow of `fft_engine` through placement with
 its floorplan check, the equivalence of that netlist with the RTL, the early
 sign-off of both levels, the scan shift check's lockup latch case and the SRAM
-pin reset rule. `make signoff` rebuilds both levels to GDS and runs the
-sign-off command and the project's own checks; `RECORD=1 make signoff` also
-renews each level's row in runs/signoff.csv
+pin reset rule. `make signoff` rebuilds both levels to GDS, puts the engineering change on
+the rebuilt chip, and runs the sign-off command on all three and the project's
+own checks; `RECORD=1 make signoff` also renews each row in runs/signoff.csv
 (see [flow/README.rst](flow/README.rst) and
-[flow/checks/README.rst](flow/checks/README.rst)). `make handoff` gathers
-each finished level's GDS, LEF, Liberty, netlist, SPEF and SDC under
-build/handoff, `make bonding-diagram` draws the bonding diagram from the
-routed chip, and `make eco-room LEVEL=oderzo` reports the room for the
-front-end format change at the capture read registers.
+[flow/checks/README.rst](flow/checks/README.rst)). Each view can be built on
+its own:
+
+| view | command | result |
+|---|---|---|
+| fft_engine to GDS, with its timing models and LEF | `make finish-fft_engine` | build/fft_engine/6_final.*, views/ |
+| the frozen chip to GDS, with seal ring and fill | `make finish-oderzo` (after fft_engine) | build/oderzo/6_final.* |
+| the chip with the front-end format change | `make eco`, then `make eco-equivalence` | build/oderzo_eco/6_final.* |
+| hand-off views of all three: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | `make handoff` (after the three above) | build/handoff/NAME/ with a MANIFEST |
+| bonding diagram | `make bonding-diagram` | doc/images/bonding.png |
+| room for a change at the capture read registers | `make eco-room LEVEL=oderzo` | build/checks |
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its SIGNOFF PASS is signed off. Synthesis, place and route,
