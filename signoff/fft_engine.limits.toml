@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.3]
 [[goal]]
 figure = "die_area_um2"
 max = 740727
+
+# Workload power at the typical corner: no more than release 1.0's 22.59 mW
+[[goal]]
+figure = "power_mw"
+max = 22.6

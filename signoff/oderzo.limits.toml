@@ -103,3 +103,9 @@ max = 40000
 figure = "acquisition_cycles"
 value = "40 * bench_bin_cycles + 8 * bench_code_cycles"
 max = 3300000
+
+# Workload power at the typical corner, fft_engine counted with its own run:
+# at most 79% of release 1.0's 43.02 mW
+[[goal]]
+figure = "power_mw"
+max = 34.0
