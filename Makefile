@@ -42,6 +42,18 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_target,$
 signoff:
 	tests/signoff.sh
 
+# power of each level's sign-off run by unit and kind of cell; SIGNOFF_DIR
+# may point at the sign-off runs of another build
+SIGNOFF_DIR ?= build/signoff
+POWER_LEVELS ?= fft_engine oderzo oderzo_eco
+POWER_TABLE ?= build/power/power_table.rst
+POWER_TITLE ?= Power by unit and kind of cell
+PYTHON_EXE ?= python3
+.PHONY: power-table
+power-table:
+	$(PYTHON_EXE) flow/scripts/power_table.py $(foreach level,$(POWER_LEVELS),--level $(level) $(SIGNOFF_DIR)/$(level)) \
+	  --title "$(POWER_TITLE)" --out $(POWER_TABLE)
+
 else
 
 include flow/$(LEVEL)/config.mk
