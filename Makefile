@@ -14,7 +14,7 @@ include tools/sim.mk
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 STAGES := synth floorplan place reports picture check check-def ci early cts route finish signoff clean
 STAGES += equivalence equivalence-synth equivalence-mutant doc-picture
-STAGES += scan-sim scan-sim-broken
+STAGES += scan-sim scan-sim-broken equivalence-release
 
 .PHONY: all help
 all: help
@@ -350,3 +350,6 @@ include doc/doc.mk
 
 # the engineering change on the signed-off chip (make eco-src, eco-synth, eco, eco-equivalence)
 include eco/eco.mk
+
+# equivalence with release 1.0's RTL (make equivalence-release, equivalence-release-cases)
+include tools/equivalence_release.mk
