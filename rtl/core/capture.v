@@ -6,6 +6,7 @@
 module capture (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             clear,
   input             fe_clk,
   input             fe_rst_n,

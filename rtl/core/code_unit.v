@@ -7,6 +7,7 @@ module code_unit #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input                    clear,
   input                    start,
   input      [4:0]         prn,

@@ -252,6 +252,7 @@ module oderzo_core #(
   sequencer u_sequencer (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .start_cmd            (start_cmd),
     .capture_cmd          (capture_cmd),
     .capture_pin          (capture_sync),
@@ -333,6 +334,7 @@ module oderzo_core #(
   capture u_capture (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (soft_clear),
     .fe_clk        (fe_clk_int),
     .fe_rst_n      (fe_rst_n),
@@ -363,6 +365,7 @@ module oderzo_core #(
   resampler #(.FFT_W(FFT_W)) u_resampler (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .clear       (datapath_clear),
     .start       (rs_start),
     .first_ms    (rs_first_ms),
@@ -397,6 +400,7 @@ module oderzo_core #(
   code_unit #(.FFT_W(FFT_W)) u_code (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (datapath_clear),
     .start         (code_start),
     .prn           (code_prn),
@@ -436,6 +440,7 @@ module oderzo_core #(
   product_unit #(.FFT_W(FFT_W)) u_product (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (datapath_clear),
     .mode          (prod_mode),
     .start         (prod_start),
@@ -474,6 +479,7 @@ module oderzo_core #(
   peak_search #(.FFT_W(FFT_W)) u_search (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear        (datapath_clear),
     .begin_bin    (search_begin),
     .search_en    (search_en),
@@ -493,6 +499,7 @@ module oderzo_core #(
   result_file #(.FFT_W(FFT_W)) u_results (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clear         (1'b0),
     .clear_valid   (result_clear_valid),
     .bin_end       (result_bin_end),

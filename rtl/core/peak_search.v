@@ -10,6 +10,7 @@ module peak_search #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input                    clear,
   input                    begin_bin,
   input                    search_en,

@@ -9,6 +9,7 @@ module product_unit #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input                    clear,
   input      [1:0]         mode,
   input                    start,

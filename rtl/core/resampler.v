@@ -8,6 +8,7 @@ module resampler #(
 ) (
   input                    clk,
   input                    rst_n,
+  input                    scan_en,
   input                    clear,
   input                    start,
   input                    first_ms,

@@ -8,6 +8,7 @@ module result_file #(
 ) (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             clear,
   input             clear_valid,
   input             bin_end,

@@ -7,6 +7,7 @@
 module sequencer (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   // commands and configuration
   input             start_cmd,
