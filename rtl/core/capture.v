@@ -90,27 +90,40 @@ module capture (
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // Word counter bank. Its gate stays open while rst_n is low, so that a reset
+  // that is already low at power-up, with no falling edge, still clears it at a
+  // clock edge.
+  wire count_clear = clear | cap_abort;
+  wire count_load = ~rst_n | count_clear | accept | write_now;
+  wire count_clk;
+
+  clock_gate u_gate_count (.clk(clk), .enable(count_load), .test_enable(scan_en), .gated_clk(count_clk));
+
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_busy <= 1'b0;
-      cap_done <= 1'b0;
       word_count <= 11'd0;
       ms_m1 <= 2'd0;
-    end else if (clear | cap_abort) begin
+    end else if (count_clear) begin
       cap_busy <= 1'b0;
-      cap_done <= 1'b0;
       word_count <= 11'd0;
+    end else if (accept) begin
+      cap_busy <= 1'b1;
+      word_count <= 11'd0;
+      ms_m1 <= cap_ms_m1;
     end else begin
-      cap_done <= write_last;
-      if (accept) begin
-        cap_busy <= 1'b1;
-        word_count <= 11'd0;
-        ms_m1 <= cap_ms_m1;
-      end else if (write_now) begin
-        cap_busy <= ~write_last;
-        word_count <= word_count + 11'd1;
-      end
+      cap_busy <= ~write_last;
+      word_count <= word_count + 11'd1;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cap_done <= 1'b0;
+    else if (count_clear)
+      cap_done <= 1'b0;
+    else
+      cap_done <= write_last;
   end
 
   // read arbitration
@@ -174,7 +187,22 @@ module capture (
   reg [31:0] cap0_q;
   reg [31:0] cap1_q;
 
+  // A macro's output changes only at an edge that reads it, so the read
+  // registers are clocked only in the cycle after a read. macro_read is set in
+  // reset, which keeps them clocked through reset and at the first edge after.
+  reg  macro_read;
+  wire read_clk;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      macro_read <= 1'b1;
+    else
+      macro_read <= cap_ren;
+  end
+
+  clock_gate u_gate_read (.clk(clk), .enable(macro_read), .test_enable(scan_en), .gated_clk(read_clk));
+
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap0_q <= 32'd0;
       cap1_q <= 32'd0;

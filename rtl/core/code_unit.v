@@ -93,7 +93,12 @@ module code_unit #(
   wire chip_a = chip_now;
   wire chip_b = (advance & ~gen_count[9]) ? chip_next : chip_now;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire gen_load = ~rst_n | clear | go | gen;
+  wire gen_clk;
+
+  clock_gate u_gate_gen (.clk(clk), .enable(gen_load), .test_enable(scan_en), .gated_clk(gen_clk));
+
+  always @(posedge gen_clk or negedge rst_n) begin
     if (!rst_n) begin
       gen <= 1'b0;
       gen_count <= 10'd0;
@@ -107,7 +112,7 @@ module code_unit #(
       gen_count <= 10'd0;
       g1 <= 10'h3ff;
       g2 <= 10'h3ff;
-    end else if (gen) begin
+    end else begin
       gen <= gen_count != 10'd1023;
       gen_count <= gen_count + 10'd1;
       if (advance) begin
@@ -248,8 +253,23 @@ module code_unit #(
     .dout (code1_dout)
   );
 
-  // read registers at the macro outputs
+  // The macro outputs change only at a read, so the read registers load only
+  // in the cycle after one, and at every edge while the core is in reset.
+  reg  code_read_done;
+  wire read_load = ~rst_n | code_read_done;
+  wire read_clk;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      code_read_done <= 1'b0;
+    else
+      code_read_done <= code_ren;
+  end
+
+  clock_gate u_gate_read (.clk(clk), .enable(read_load), .test_enable(scan_en), .gated_clk(read_clk));
+
+  // read registers at the macro outputs
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_rd_data0 <= 16'd0;
       code_rd_data1 <= 16'd0;

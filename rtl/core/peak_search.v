@@ -65,7 +65,14 @@ module peak_search #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // The pipeline banks hold while their stage is empty, instead of following
+  // their inputs, since nothing reads them then.
+  wire in_load = ~rst_n | take;
+  wire in_clk;
+
+  clock_gate u_gate_in (.clk(clk), .enable(in_load), .test_enable(scan_en), .gated_clk(in_clk));
+
+  always @(posedge in_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_index <= 10'd0;
       in_data0 <= {WORD_W{1'b0}};
@@ -104,7 +111,12 @@ module peak_search #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire pw_load = ~rst_n | in_v;
+  wire pw_clk;
+
+  clock_gate u_gate_pw (.clk(clk), .enable(pw_load), .test_enable(scan_en), .gated_clk(pw_clk));
+
+  always @(posedge pw_clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_index <= 10'd0;
       pw_a <= {POW_W{1'b0}};
@@ -119,12 +131,17 @@ module peak_search #(
   // Noise sum
   reg  [SUM_W-1:0]  noise_sum;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire noise_load = ~rst_n | clear | begin_bin | pw_v;
+  wire noise_clk;
+
+  clock_gate u_gate_noise (.clk(clk), .enable(noise_load), .test_enable(scan_en), .gated_clk(noise_clk));
+
+  always @(posedge noise_clk or negedge rst_n) begin
     if (!rst_n)
       noise_sum <= {SUM_W{1'b0}};
     else if (clear | begin_bin)
       noise_sum <= {SUM_W{1'b0}};
-    else if (pw_v)
+    else
       noise_sum <= noise_sum + {11'd0, pw_a} + {11'd0, pw_b};
   end
 
@@ -218,7 +235,12 @@ module peak_search #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire sh_load = ~rst_n | pw_v;
+  wire sh_clk;
+
+  clock_gate u_gate_sh (.clk(clk), .enable(sh_load), .test_enable(scan_en), .gated_clk(sh_clk));
+
+  always @(posedge sh_clk or negedge rst_n) begin
     if (!rst_n) begin
       sh_index <= 10'd0;
       sh_a <= {POW_W{1'b0}};
@@ -283,7 +305,14 @@ module peak_search #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // An empty shift stage keeps every entry, so the list is clocked only
+  // while it shifts.
+  wire list_load = ~rst_n | sh_v;
+  wire list_clk;
+
+  clock_gate u_gate_list (.clk(clk), .enable(list_load), .test_enable(scan_en), .gated_clk(list_clk));
+
+  always @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (e = 0; e < 6; e = e + 1) begin
         list_power[e] <= {POW_W{1'b0}};
@@ -350,14 +379,19 @@ module peak_search #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire result_load = ~rst_n | final_v;
+  wire result_clk;
+
+  clock_gate u_gate_result (.clk(clk), .enable(result_load), .test_enable(scan_en), .gated_clk(result_clk));
+
+  always @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_index <= 11'd0;
       peak_q <= {POW_W{1'b0}};
       second_index <= 11'd0;
       second_q <= {POW_W{1'b0}};
       noise_q <= {POW_W{1'b0}};
-    end else if (final_v) begin
+    end else begin
       peak_index <= list_index[0];
       peak_q <= list_power[0];
       second_index <= second_pick_index;

@@ -154,6 +154,7 @@ module product_unit #(
   reg         s7_last;
   reg         s8_last;
   reg         s9_last;
+  reg  [9:0]  ld_j;
 
   // a stream word enters as stage 1
   always @(posedge clk or negedge rst_n) begin
@@ -214,7 +215,15 @@ module product_unit #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // Index pipeline, clocked while a pass runs. After an abort it runs on
+  // until every index has drained to zero, as an ungated pipeline would.
+  wire index_held = |{s1_j, s2_j, s3_j, s4_j, s5_j, s6_j, s7_j, ld_j};
+  wire index_load = ~rst_n | busy | stream_take | index_held;
+  wire index_clk;
+
+  clock_gate u_gate_index (.clk(clk), .enable(index_load), .test_enable(scan_en), .gated_clk(index_clk));
+
+  always @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_j <= 10'd0;
       s2_j <= 10'd0;
@@ -223,6 +232,7 @@ module product_unit #(
       s5_j <= 10'd0;
       s6_j <= 10'd0;
       s7_j <= 10'd0;
+      ld_j <= 10'd0;
     end else begin
       s1_j <= issue_j;
       s2_j <= stream_take ? fo_index : s1_j;
@@ -231,6 +241,7 @@ module product_unit #(
       s5_j <= s4_j;
       s6_j <= s5_j;
       s7_j <= s6_j;
+      ld_j <= s7_j;
     end
   end
 
@@ -249,7 +260,14 @@ module product_unit #(
   reg  [WORD_W-1:0] fo0_d4;
   reg  [WORD_W-1:0] fo1_d4;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The data banks below hold while their stage is empty, instead of following
+  // their inputs, since nothing reads them then.
+  wire delay_load = ~rst_n | stream_take | ((op == MODE_FIRST) & ((|s2_v) | (|s3_v)));
+  wire delay_clk;
+
+  clock_gate u_gate_delay (.clk(clk), .enable(delay_load), .test_enable(scan_en), .gated_clk(delay_clk));
+
+  always @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       fo0_d2 <= {WORD_W{1'b0}};
       fo1_d2 <= {WORD_W{1'b0}};
@@ -273,7 +291,12 @@ module product_unit #(
   reg  [15:0]       c0_s5;
   reg  [15:0]       c1_s5;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire operand_load = ~rst_n | (|s4_v);
+  wire operand_clk;
+
+  clock_gate u_gate_operand (.clk(clk), .enable(operand_load), .test_enable(scan_en), .gated_clk(operand_clk));
+
+  always @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       x0_s5 <= {WORD_W{1'b0}};
       x1_s5 <= {WORD_W{1'b0}};
@@ -313,7 +336,12 @@ module product_unit #(
   reg  [15:0] p1_im_s6;
   reg  [1:0]  p_sat_s6;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire product_load = ~rst_n | (|s5_v);
+  wire product_clk;
+
+  clock_gate u_gate_product (.clk(clk), .enable(product_load), .test_enable(scan_en), .gated_clk(product_clk));
+
+  always @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       p0_re_s6 <= 16'd0;
       p0_im_s6 <= 16'd0;
@@ -416,7 +444,13 @@ module product_unit #(
     coh1_din <= {clamp16(sum1_re), clamp16(sum1_im)};
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // COH read data, loaded in stage 5 of the middle and last passes
+  wire coh_q_load = ~rst_n | (coh_reads & (|s5_v));
+  wire coh_q_clk;
+
+  clock_gate u_gate_coh_q (.clk(clk), .enable(coh_q_load), .test_enable(scan_en), .gated_clk(coh_q_clk));
+
+  always @(posedge coh_q_clk or negedge rst_n) begin
     if (!rst_n) begin
       coh0_q <= 32'd0;
       coh1_q <= 32'd0;
@@ -443,7 +477,6 @@ module product_unit #(
   // Load into the FFT banks, 8 cycles after the read of the same pair. The
   // din registers hold the clamped sum for this stage too.
   wire ld_mode = (op == MODE_LAST) | (op == MODE_SINGLE);
-  reg  [9:0] ld_j;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -462,13 +495,16 @@ module product_unit #(
   wire           narrow0_sat = narrow0_re[FFT_W] | narrow0_im[FFT_W];
   wire           narrow1_sat = narrow1_re[FFT_W] | narrow1_im[FFT_W];
 
-  always @(posedge clk or negedge rst_n) begin
+  wire ld_word_load = ~rst_n | (ld_mode & (|s7_v));
+  wire ld_word_clk;
+
+  clock_gate u_gate_ld_word (.clk(clk), .enable(ld_word_load), .test_enable(scan_en), .gated_clk(ld_word_clk));
+
+  always @(posedge ld_word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ld_j <= 10'd0;
       ld_data0 <= {WORD_W{1'b0}};
       ld_data1 <= {WORD_W{1'b0}};
     end else begin
-      ld_j <= s7_j;
       ld_data0 <= {narrow0_re[FFT_W-1:0], narrow0_im[FFT_W-1:0]};
       ld_data1 <= {narrow1_re[FFT_W-1:0], narrow1_im[FFT_W-1:0]};
     end

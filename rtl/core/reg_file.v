@@ -121,8 +121,17 @@ module reg_file (
   assign cap_rd_addr = host_addr[10:0];
   assign result_rd_addr = host_addr[5:0];
 
-  // configuration registers
-  always @(posedge clk or negedge rst_n) begin
+  // Configuration registers, clocked only by register writes. This gate and
+  // the one of host_rdata stay open while rst_n is low, so that a reset that is
+  // already low at power-up, with no falling edge, still clears their banks at
+  // a clock edge.
+  reg  [2:0] irq_enable;
+  wire       config_load = reg_wr | ~rst_n;
+  wire       config_clk;
+
+  clock_gate u_gate_config (.clk(clk), .enable(config_load), .test_enable(scan_en), .gated_clk(config_clk));
+
+  always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_ms_m1 <= 2'd3;
       coh_ms_m1 <= 2'd3;
@@ -131,13 +140,15 @@ module reg_file (
       scale_inv <= 11'h7E0;
       scale_code <= 11'h007;
       fe_en <= 1'b0;
-    end else if (reg_wr) begin
+      irq_enable <= 3'd0;
+    end else begin
       case (host_addr[3:0])
         4'h1: begin
           cap_ms_m1 <= host_wdata[1:0];
           coh_ms_m1 <= host_wdata[3:2];
           nbins_m1 <= host_wdata[6:4];
         end
+        4'h4: irq_enable <= host_wdata[2:0];
         4'h6: scale_fwd <= host_wdata[10:0];
         4'h7: scale_inv <= host_wdata[10:0];
         4'h8: scale_code <= host_wdata[10:0];
@@ -167,14 +178,12 @@ module reg_file (
   // sticky STATUS flags and IRQ_STATUS; a new event wins over a clearing write
   wire status_wr = reg_wr & (host_addr[3:0] == 4'h3);
   wire irq_status_wr = reg_wr & (host_addr[3:0] == 4'h5);
-  wire irq_en_wr = reg_wr & (host_addr[3:0] == 4'h4);
 
   reg  [5:0] sticky;
   wire [5:0] sticky_event = {window_refused_event, code_sat_event, coh_sat_event,
                              fft_ovf_event, start_refused_event, cap_refused_event};
   wire [5:0] sticky_clear = status_wr ? host_wdata[13:8] : 6'd0;
 
-  reg  [2:0] irq_enable;
   reg  [2:0] irq_status;
   reg        irq_active;
   wire error_event = cap_refused_event | start_refused_event | window_refused_event;
@@ -192,13 +201,6 @@ module reg_file (
       sticky <= (sticky & ~sticky_clear) | sticky_event;
       irq_status <= (irq_status & ~irq_clear) | irq_event;
     end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      irq_enable <= 3'd0;
-    else if (irq_en_wr)
-      irq_enable <= host_wdata[2:0];
   end
 
   // IRQ_N comes straight from a flop
@@ -381,7 +383,15 @@ module reg_file (
 
   // host_rdata is also the data register of the SPI read handshake, so it
   // changes only while a read is in its pipeline.
-  always @(posedge clk or negedge rst_n) begin
+  wire rdata_result = read_stage[1] & (source1 == SOURCE_RESULT);
+  wire rdata_twid   = read_stage[4] & (source4 == SOURCE_TWID);
+  wire rdata_cap    = read_stage[4] & (source4 == SOURCE_CAP);
+  wire rdata_load   = ~rst_n | host_read | rdata_result | rdata_twid | rdata_cap;
+  wire rdata_clk;
+
+  clock_gate u_gate_rdata (.clk(clk), .enable(rdata_load), .test_enable(scan_en), .gated_clk(rdata_clk));
+
+  always @(posedge rdata_clk or negedge rst_n) begin
     if (!rst_n)
       host_rdata <= 32'd0;
     else if (host_read) begin
@@ -391,11 +401,11 @@ module reg_file (
         host_rdata <= reg_value;
       else
         host_rdata <= 32'd0;
-    end else if (read_stage[1] & (source1 == SOURCE_RESULT))
+    end else if (rdata_result)
       host_rdata <= result_rd_data;
-    else if (read_stage[4] & (source4 == SOURCE_TWID))
+    else if (rdata_twid)
       host_rdata <= tw_rvalid ? tw_rdata : 32'd0;
-    else if (read_stage[4] & (source4 == SOURCE_CAP))
+    else
       host_rdata <= cap_rd_valid ? cap_rd_data : 32'd0;
   end
 

@@ -40,11 +40,9 @@ module resampler #(
     if (!rst_n) begin
       fetch <= 1'b0;
       run <= 1'b0;
-      run_count <= 10'd0;
     end else if (clear) begin
       fetch <= 1'b0;
       run <= 1'b0;
-      run_count <= 10'd0;
     end else begin
       fetch <= go;
       if (fetch) begin
@@ -52,21 +50,22 @@ module resampler #(
       end else if (run & run_last) begin
         run <= 1'b0;
       end
-      if (run) begin
-        run_count <= run_count + 10'd1;
-      end
     end
   end
 
   // STEP and RATE are held for the run
   reg [24:0] step_q;
   reg [31:0] rate_q;
+  wire       settings_load = ~rst_n | go;
+  wire       settings_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_settings (.clk(clk), .enable(settings_load), .test_enable(scan_en), .gated_clk(settings_clk));
+
+  always @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q <= 25'd0;
       rate_q <= 32'd0;
-    end else if (go) begin
+    end else begin
       step_q <= step;
       rate_q <= rate;
     end
@@ -103,20 +102,27 @@ module resampler #(
   wire [47:0] freq_next = freq + {{15{rate_q[31]}}, rate_q, 1'b0};
   wire [31:0] phase_b = phase + freq[47:16];
 
-  always @(posedge clk or negedge rst_n) begin
+  // both NCOs load at the start of a bin and step through the run
+  wire bin_start = go & first_ms;
+  wire nco_load = ~rst_n | bin_start | run;
+  wire nco_clk;
+
+  clock_gate u_gate_nco (.clk(clk), .enable(nco_load), .test_enable(scan_en), .gated_clk(nco_clk));
+
+  always @(posedge nco_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample0 <= 14'd0;
       pos_end <= 38'd0;
       pair_two_a <= 1'b0;
       phase <= 32'd0;
       freq <= 48'd0;
-    end else if (go & first_ms) begin
+    end else if (bin_start) begin
       sample0 <= start_pos;
       pos_end <= {start_end, step[22:0], 1'b0};
       pair_two_a <= 1'b0;
       phase <= 32'd0;
       freq <= {freq0, 16'd0};
-    end else if (run) begin
+    end else begin
       sample0 <= sample2;
       pos_end <= pos_end_next;
       pair_two_a <= frac_first[24];
@@ -134,20 +140,33 @@ module resampler #(
   reg [12:0] info4;
   reg [2:0]  read_pipe;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The pipeline clock runs from the fetch until the last point has left
+  // info4, and in a clear. Outside that window the point fields and the load
+  // port data hold their last values, which are not read while ld_en is low.
+  wire pipe_load = ~rst_n | clear | fetch | run | info1[12] | info2[12] | info3[12] | info4[12];
+  wire pipe_clk;
+
+  clock_gate u_gate_pipe (.clk(clk), .enable(pipe_load), .test_enable(scan_en), .gated_clk(pipe_clk));
+
+  always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
+      run_count <= 10'd0;
       info1 <= 13'd0;
       info2 <= 13'd0;
       info3 <= 13'd0;
       info4 <= 13'd0;
       read_pipe <= 3'd0;
     end else if (clear) begin
+      run_count <= 10'd0;
       info1 <= 13'd0;
       info2 <= 13'd0;
       info3 <= 13'd0;
       info4 <= 13'd0;
       read_pipe <= 3'd0;
     end else begin
+      if (run) begin
+        run_count <= run_count + 10'd1;
+      end
       info1 <= info;
       info2 <= info1;
       info3 <= info2;
@@ -159,12 +178,16 @@ module resampler #(
   // two-word sample window
   reg [31:0] word_prev;
   reg [31:0] word_cur;
+  wire       window_load = ~rst_n | read_pipe[2];
+  wire       window_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_window (.clk(clk), .enable(window_load), .test_enable(scan_en), .gated_clk(window_clk));
+
+  always @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_prev <= 32'd0;
       word_cur <= 32'd0;
-    end else if (read_pipe[2]) begin
+    end else begin
       word_prev <= word_cur;
       word_cur <= cap_rd_data;
     end
@@ -233,7 +256,7 @@ module resampler #(
 
   wire ld_last = ld_valid & (ld_pair == 10'd1023);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_re0 <= 6'd0;
       ld_im0 <= 6'd0;

@@ -53,41 +53,44 @@ module result_file #(
   wire             store      = bin_end & better;
   wire             finish     = bin_end & ~better & last_bin;
 
-  integer s;
+  wire             write_any  = store | finish;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= 8'd0;
-      for (s = 0; s < 8; s = s + 1) begin
-        seen[s] <= 3'd0;
-        bins_count[s] <= 4'd0;
-      end
-    end else begin
-      for (s = 0; s < 8; s = s + 1) begin
-        if ((store | finish) && sat == s[2:0]) begin
+  // Entry banks, one per satellite. Every gate in this file stays open while
+  // rst_n is low, so that a reset that is already low at power-up, with no
+  // falling edge, still clears its bank at a clock edge.
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_entry
+      wire entry_write = write_any & (sat == s);
+      wire entry_store = store & (sat == s);
+      wire entry_load  = entry_write | clear_valid | ~rst_n;
+      wire entry_clk;
+
+      clock_gate u_gate_entry (.clk(clk), .enable(entry_load), .test_enable(scan_en), .gated_clk(entry_clk));
+
+      always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid[s] <= 1'b0;
+          seen[s] <= 3'd0;
+          bins_count[s] <= 4'd0;
+        end else if (entry_write) begin
           valid[s] <= last_bin;
           seen[s] <= flags;
           bins_count[s] <= bins_searched;
-        end else if (clear_valid) begin
+        end else begin
           valid[s] <= 1'b0;
         end
       end
-    end
-  end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (s = 0; s < 8; s = s + 1) begin
-        best_bin[s] <= 3'd0;
-        code_phase[s] <= 11'd0;
-        best_power[s] <= {POW_W{1'b0}};
-        next_power[s] <= {POW_W{1'b0}};
-        mean_power[s] <= {POW_W{1'b0}};
-        next_phase[s] <= 11'd0;
-      end
-    end else begin
-      for (s = 0; s < 8; s = s + 1) begin
-        if (store && sat == s[2:0]) begin
+      always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          best_bin[s] <= 3'd0;
+          code_phase[s] <= 11'd0;
+          best_power[s] <= {POW_W{1'b0}};
+          next_power[s] <= {POW_W{1'b0}};
+          mean_power[s] <= {POW_W{1'b0}};
+          next_phase[s] <= 11'd0;
+        end else if (entry_store) begin
           best_bin[s] <= bin;
           code_phase[s] <= peak_index;
           best_power[s] <= peak_power[POW_W-1:0];
@@ -97,7 +100,7 @@ module result_file #(
         end
       end
     end
-  end
+  endgenerate
 
   // Host read, one cycle
   wire [2:0]  rd_sat  = rd_addr[5:3];

@@ -213,8 +213,12 @@ module sequencer (
   reg [10:0] scale_inv_q;
   reg [10:0] scale_code_q;
   reg [7:0]  enable_q;
+  wire       settings_load = ~rst_n | (start_cmd & ~start_refuse);
+  wire       settings_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_settings (.clk(clk), .enable(settings_load), .test_enable(scan_en), .gated_clk(settings_clk));
+
+  always @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       coh_q <= 2'd0;
       nbins_q <= 3'd0;
@@ -222,7 +226,7 @@ module sequencer (
       scale_inv_q <= 11'd0;
       scale_code_q <= 11'd0;
       enable_q <= 8'd0;
-    end else if (start_cmd & ~start_refuse) begin
+    end else begin
       coh_q <= coh_ms_m1;
       nbins_q <= nbins_m1;
       scale_fwd_q <= scale_fwd;
@@ -248,6 +252,7 @@ module sequencer (
   wire last_bin = (bin == nbins_q);
   wire fft_idle = (fft_done_seen | fft_done) & ~fft_busy;
   wire abort_search = abort_cmd & busy;
+  wire search_clear = datapath_clear | abort_search;
 
   assign assist_rd_en = (state == S_ASSIST);
   assign assist_rd_addr = {sat, word};
@@ -288,12 +293,7 @@ module sequencer (
       prod_stream_en <= 1'b0;
       search_begin <= 1'b0;
       search_en <= 1'b0;
-      rs_step <= 25'd0;
-      rs_start_pos <= 14'd0;
-      rs_freq0 <= 32'd0;
-      rs_rate <= 32'd0;
-      rs_df <= 32'd0;
-    end else if (datapath_clear | abort_search) begin
+    end else if (search_clear) begin
       state <= S_IDLE;
       busy <= 1'b0;
       sat_flags <= 3'd0;
@@ -353,14 +353,8 @@ module sequencer (
         S_ASSIST: begin
           if (assist_rd_ready) begin
             word <= word + 3'd1;
-            case (word)
-              3'd0: code_prn <= assist_rd_data[4:0];
-              3'd1: rs_step <= assist_rd_data[24:0];
-              3'd2: rs_freq0 <= assist_rd_data;
-              3'd3: rs_df <= assist_rd_data;
-              3'd4: rs_rate <= assist_rd_data;
-              default: rs_start_pos <= assist_rd_data[13:0];
-            endcase
+            if (word == 3'd0)
+              code_prn <= assist_rd_data[4:0];
             if (word == 3'd5) begin
               state <= S_CODE;
               code_start <= 1'b1;
@@ -467,7 +461,6 @@ module sequencer (
             state <= S_RESAMPLE;
             bin <= bin + 3'd1;
             ms <= 2'd0;
-            rs_freq0 <= rs_freq0 + rs_df;
             rs_start <= 1'b1;
             rs_first_ms <= 1'b1;
           end else if (sat == 3'd7) begin
@@ -489,6 +482,65 @@ module sequencer (
     end
   end
 
+  // per-bin parameters, one clock gate per assistance word
+  wire assist_load = ~search_clear & (state == S_ASSIST) & assist_rd_ready;
+  wire next_bin = ~search_clear & (state == S_RESULT) & ~last_bin;
+
+  wire step_load = ~rst_n | (assist_load & (word == 3'd1));
+  wire freq0_load = ~rst_n | (assist_load & (word == 3'd2)) | next_bin;
+  wire df_load = ~rst_n | (assist_load & (word == 3'd3));
+  wire rate_load = ~rst_n | (assist_load & (word == 3'd4));
+  wire start_pos_load = ~rst_n | (assist_load & (word > 3'd4));
+  wire step_clk;
+  wire freq0_clk;
+  wire df_clk;
+  wire rate_clk;
+  wire start_pos_clk;
+
+  clock_gate u_gate_step (.clk(clk), .enable(step_load), .test_enable(scan_en), .gated_clk(step_clk));
+  clock_gate u_gate_freq0 (.clk(clk), .enable(freq0_load), .test_enable(scan_en), .gated_clk(freq0_clk));
+  clock_gate u_gate_df (.clk(clk), .enable(df_load), .test_enable(scan_en), .gated_clk(df_clk));
+  clock_gate u_gate_rate (.clk(clk), .enable(rate_load), .test_enable(scan_en), .gated_clk(rate_clk));
+  clock_gate u_gate_start_pos (.clk(clk), .enable(start_pos_load), .test_enable(scan_en), .gated_clk(start_pos_clk));
+
+  always @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n)
+      rs_step <= 25'd0;
+    else
+      rs_step <= assist_rd_data[24:0];
+  end
+
+  // the next bin's frequency in the result step
+  always @(posedge freq0_clk or negedge rst_n) begin
+    if (!rst_n)
+      rs_freq0 <= 32'd0;
+    else if (state == S_RESULT)
+      rs_freq0 <= rs_freq0 + rs_df;
+    else
+      rs_freq0 <= assist_rd_data;
+  end
+
+  always @(posedge df_clk or negedge rst_n) begin
+    if (!rst_n)
+      rs_df <= 32'd0;
+    else
+      rs_df <= assist_rd_data;
+  end
+
+  always @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n)
+      rs_rate <= 32'd0;
+    else
+      rs_rate <= assist_rd_data;
+  end
+
+  always @(posedge start_pos_clk or negedge rst_n) begin
+    if (!rst_n)
+      rs_start_pos <= 14'd0;
+    else
+      rs_start_pos <= assist_rd_data[13:0];
+  end
+
   // performance counters, inclusive of the first and last cycle
   reg        bin_armed;
   reg        bin_counting;
@@ -497,65 +549,100 @@ module sequencer (
   reg        code_counting;
   reg [19:0] code_count;
 
+  wire bin_count_start = (bin_armed | (rs_start & rs_first_ms)) & rs_cap_rd_en;
+  wire bin_count_end = bin_counting & result_bin_end;
+  wire code_count_start = (code_armed | code_start) & code_ld_active;
+  wire code_count_end = code_counting & code_store_done;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_armed <= 1'b0;
       bin_counting <= 1'b0;
-      bin_count <= 20'd0;
-      bin_cycles <= 20'd0;
       code_armed <= 1'b0;
       code_counting <= 1'b0;
-      code_count <= 20'd0;
-      code_cycles <= 20'd0;
-    end else if (soft_clear) begin
-      bin_armed <= 1'b0;
-      bin_counting <= 1'b0;
-      bin_count <= 20'd0;
-      bin_cycles <= 20'd0;
-      code_armed <= 1'b0;
-      code_counting <= 1'b0;
-      code_count <= 20'd0;
-      code_cycles <= 20'd0;
     end else if (datapath_clear) begin
       bin_armed <= 1'b0;
       bin_counting <= 1'b0;
       code_armed <= 1'b0;
       code_counting <= 1'b0;
     end else begin
-      if (bin_counting)
-        bin_count <= bin_count + 20'd1;
-
-      if (code_counting)
-        code_count <= code_count + 20'd1;
-
       if (rs_start & rs_first_ms)
         bin_armed <= 1'b1;
 
-      if ((bin_armed | (rs_start & rs_first_ms)) & rs_cap_rd_en) begin
+      if (bin_count_start) begin
         bin_armed <= 1'b0;
         bin_counting <= 1'b1;
-        bin_count <= 20'd2;
       end
 
-      if (bin_counting & result_bin_end) begin
+      if (bin_count_end)
         bin_counting <= 1'b0;
-        bin_cycles <= bin_count;
-      end
 
       if (code_start)
         code_armed <= 1'b1;
 
-      if ((code_armed | code_start) & code_ld_active) begin
+      if (code_count_start) begin
         code_armed <= 1'b0;
         code_counting <= 1'b1;
-        code_count <= 20'd2;
       end
 
-      if (code_counting & code_store_done) begin
+      if (code_count_end)
         code_counting <= 1'b0;
-        code_cycles <= code_count;
-      end
     end
+  end
+
+  // counter clock gates; the soft reset clears all four, an abort none
+  wire bin_count_load = ~rst_n | soft_clear | (~datapath_clear & (bin_counting | bin_count_start));
+  wire bin_cycles_load = ~rst_n | soft_clear | (~datapath_clear & bin_count_end);
+  wire code_count_load = ~rst_n | soft_clear | (~datapath_clear & (code_counting | code_count_start));
+  wire code_cycles_load = ~rst_n | soft_clear | (~datapath_clear & code_count_end);
+  wire bin_count_clk;
+  wire bin_cycles_clk;
+  wire code_count_clk;
+  wire code_cycles_clk;
+
+  clock_gate u_gate_bin_count (.clk(clk), .enable(bin_count_load), .test_enable(scan_en), .gated_clk(bin_count_clk));
+  clock_gate u_gate_bin_cycles (.clk(clk), .enable(bin_cycles_load), .test_enable(scan_en), .gated_clk(bin_cycles_clk));
+  clock_gate u_gate_code_count (.clk(clk), .enable(code_count_load), .test_enable(scan_en), .gated_clk(code_count_clk));
+  clock_gate u_gate_code_cycles (.clk(clk), .enable(code_cycles_load), .test_enable(scan_en), .gated_clk(code_cycles_clk));
+
+  always @(posedge bin_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      bin_count <= 20'd0;
+    else if (soft_clear)
+      bin_count <= 20'd0;
+    else if (bin_count_start)
+      bin_count <= 20'd2;
+    else
+      bin_count <= bin_count + 20'd1;
+  end
+
+  always @(posedge bin_cycles_clk or negedge rst_n) begin
+    if (!rst_n)
+      bin_cycles <= 20'd0;
+    else if (soft_clear)
+      bin_cycles <= 20'd0;
+    else
+      bin_cycles <= bin_count;
+  end
+
+  always @(posedge code_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      code_count <= 20'd0;
+    else if (soft_clear)
+      code_count <= 20'd0;
+    else if (code_count_start)
+      code_count <= 20'd2;
+    else
+      code_count <= code_count + 20'd1;
+  end
+
+  always @(posedge code_cycles_clk or negedge rst_n) begin
+    if (!rst_n)
+      code_cycles <= 20'd0;
+    else if (soft_clear)
+      code_cycles <= 20'd0;
+    else
+      code_cycles <= code_count;
   end
 
 endmodule
