@@ -772,6 +772,173 @@ script. Signals use Metal1 to Metal5 only, except that a bond pad joins its
 pad cell on TopMetal2. A project script on the routed chip fails any signal
 shape above Metal5 that lies outside a pad or belongs to another net.
 
+Clock gating
+------------
+
+Most of the chip's registers hold through the SPI loads and the capture, which
+take about 4.7 ms of a 5.6 ms workload run, while the search takes under 1 ms.
+Each register bank that holds for most of the run is clocked through its own
+clock gate (an sg13g2_slgcp_1 behind the clock gate wrapper), placed with its
+registers, and the clock tree is built through the gate, so the tree below a
+closed gate stops too. A gate's enable is the bank's own load condition of
+release 1.0, so a register whose condition is the whole enable loads at every
+gated edge. Registers with a narrower condition keep it.
+
+Three rules hold for every gate. The enable includes the core reset, so while
+``core_rst_n`` is low the gate is open and its registers take their reset
+values at each edge, as well as at once through their asynchronous reset. The
+test enable is SCAN_EN, so the gate is transparent in scan shift, and the
+registers stay on their chains. The enable comes from ``core_clk`` registers
+and logic only, and is timed at every corner in both modes. The registers that
+drive SRAM pins, the reset synchronizers and every ``fe_clk`` and ``sclk``
+register keep the free clock, because they must be clocked in reset or belong
+to another clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and gate
+     - Registers (flops)
+     - Enable besides the core reset
+     - Soft reset
+     - Open during the search
+   * - result file, ``g_entry[s]``, one for each satellite
+     - the satellite's entry: valid, flags, bins, best bin, code phases and
+       the three powers (111)
+     - a bin end of that satellite that stores or finishes, or the valid clear
+       at a START
+     - closed, results kept
+     - once at the START and at each storing or last bin of the satellite
+   * - register file, ``u_gate_config``
+     - CONFIG fields, SCALE_FWD, SCALE_INV, SCALE_CODE, FE_EN, IRQ_EN (44)
+     - a host write to 0x000 to 0x00F
+     - closed, kept
+     - on host writes only
+   * - register file, ``u_gate_rdata``
+     - host read data (32)
+     - a host read request, or the return of a result, TWID or capture read
+     - on reads only
+     - on reads only
+   * - capture, ``u_gate_count``
+     - busy flag, word counter, length (14)
+     - soft reset or abort, a capture accepted, or a word written
+     - open for the clear
+     - closed
+   * - capture, ``u_gate_read``
+     - CAP0 and CAP1 read registers (64)
+     - a CAP read at the last edge (``macro_read``, set in reset)
+     - closed
+     - the cycle after each read
+   * - resampler, ``u_gate_settings``
+     - STEP and RATE held for the run (57)
+     - a start while idle
+     - closed
+     - once a millisecond
+   * - resampler, ``u_gate_nco``
+     - NCO phase and frequency, end position, first sample (133)
+     - a bin's first start, or a point being made
+     - closed
+     - 1,025 edges a bin, 1,024 each later millisecond
+   * - resampler, ``u_gate_pipe``
+     - run counter, point pipeline, load words (89)
+     - soft reset, a fetch, a point being made, or a point in the pipeline
+     - open for the clear
+     - while points are made
+   * - resampler, ``u_gate_window``
+     - two-word sample window (64)
+     - a capture word arriving
+     - closed
+     - once per capture read
+   * - sequencer, ``u_gate_settings``
+     - latched CONFIG and scale settings, satellite enables (46)
+     - an accepted START
+     - closed
+     - closed
+   * - sequencer, ``u_gate_step``, ``u_gate_df``, ``u_gate_rate``,
+       ``u_gate_start_pos``
+     - the satellite's STEP, DF, RATE and start position (25, 32, 32, 14)
+     - its assistance word taken, with no clear or abort
+     - closed
+     - once a satellite
+   * - sequencer, ``u_gate_freq0``
+     - the bin's start frequency (32)
+     - its assistance word taken, or the step to the next bin
+     - closed
+     - once a satellite and once a bin
+   * - sequencer, ``u_gate_bin_count``, ``u_gate_code_count``
+     - the cycle counters (20 each)
+     - soft reset, or a bin or code transform being counted
+     - open for the clear
+     - through each bin or code transform
+   * - sequencer, ``u_gate_bin_cycles``, ``u_gate_code_cycles``
+     - the last count of each (20 each)
+     - soft reset, or the end of a bin or code transform
+     - open for the clear
+     - once a bin or code transform
+   * - code unit, ``u_gate_gen``
+     - Gold code generator and its count (31)
+     - soft reset, a start, or the generator running
+     - open for the clear
+     - 1,025 cycles a satellite
+   * - code unit, ``u_gate_read``
+     - CODE0 and CODE1 read registers (32)
+     - a CODE read at the last edge
+     - closed
+     - the cycle after each read
+   * - product unit, ``u_gate_index``
+     - the word index of each stage (80)
+     - a pass running, a stream word taken, or any stage index not zero
+     - runs until the indices are zero
+     - every pass
+   * - product unit, ``u_gate_delay``
+     - first-millisecond stream delay (156)
+     - a first-millisecond stream word taken or in stage 2 or 3
+     - closed
+     - first millisecond
+   * - product unit, ``u_gate_operand``, ``u_gate_product``
+     - operands (84), products and their flags (66)
+     - a word in stage 4, a word in stage 5
+     - closed
+     - every pass
+   * - product unit, ``u_gate_coh_q``, ``u_gate_ld_word``
+     - COH read registers (64), FFT load words (52)
+     - a stage 5 word of a middle or last pass, a stage 7 word of a last or
+       single pass
+     - closed
+     - those passes
+   * - search, ``u_gate_in``, ``u_gate_pw``, ``u_gate_sh``
+     - the input, power and shift stages (62, 62, 75)
+     - a stream pair taken, a pair in the power stage, a pair in the shift
+       stage
+     - closed
+     - inverse stream
+   * - search, ``u_gate_noise``
+     - noise sum (37)
+     - soft reset, a bin start, or a pair in the power stage
+     - open for the clear
+     - inverse stream
+   * - search, ``u_gate_list``, ``u_gate_result``
+     - peak list (222), bin results (100)
+     - a pair in the shift stage, the final list
+     - closed, kept
+     - inverse stream, once a bin
+
+Every gate is closed through a capture, apart from the capture's own counter
+bank and the register file's on host accesses. A pipeline bank (product
+unit stages, search stages, resampler points and load words) holds while its
+stage is empty, where release 1.0 let it follow its input. Nothing reads such a
+stage while it is empty, and the load words reach ``fft_engine`` only through
+the core's load multiplexer, which is zero while ``ld_en`` is low. The read
+registers of CAP, CODE and COH load only in the cycle after a read, which gives
+the same values, because a macro's outputs change only at a read. These are the
+registers whose values differ from release 1.0 in some cycles. The equivalence
+check against release 1.0 lists them and proves the rest.
+
+``fft_engine`` is unchanged. Its datapath is gated on ``busy`` as before, and
+the only other bank that holds through its workload (the transform settings, 13
+flops) would save about 0.06 mW, while a second gate made the tree builder split
+the datapath gate's clusters and cost 0.26 mW of clock tree.
+
 Engineering change provision
 ----------------------------
 

@@ -76,3 +76,38 @@ the pins can catch them. They stay as survivors and are listed here.
      - every start loads it, and it is read only during a transform
    * - ``fft_engine`` bank 3 read enable stuck on
      - only the SRAM's pins and reads that no output uses change
+
+Release 1.1's clock gating
+--------------------------
+
+The testbench is locked in release 1.1, so a survivor in the gating logic
+could get no new check (design review P3). ``signoff run signoff/oderzo.toml
+--only lock,design,bench,coverage,mutants`` on the gated RTL (commit
+``644289f``) caught 28 of 30 and 17 of 20 at the chip, one mutant proved
+equivalent, with lines at 98.5% and branches at 95.7%. No drawn mutant fell in
+a gate's enable. Four survivors are the rows above (``fe_sampler`` counter,
+twiddle output register, resampler load valid, sequencer bin bit 0). The fifth
+is new to the draw, because the sequencer's state machine was rewritten around
+the parameter banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What changes
+     - Test it needs
+   * - sequencer ``word`` cleared in S_IDLE instead of S_SAT (the case label's
+       bit 0 inverted for ``word`` alone)
+     - from the second satellite on, the assistance words are read in the order
+       6, 7, 0 to 5 instead of 0 to 5, which loads the same values (word 5 is
+       still the last start position loaded) two cycles later. The search ends
+       two cycles later per satellite, and no result changes
+     - a check of the search's total cycle count, or of the assistance read
+       addresses, on a run of two or more satellites
+
+The enables of the gates are built from each bank's own load conditions, so a
+stuck-at-0 enable stops a bank that the bench reads. A stuck-at-1 enable on a
+bank whose registers keep a narrower condition, or on a pipeline or read bank,
+restores release 1.0's clocking and changes no output. The sign-off replaces
+such a mutant when its proof shows no output change, and otherwise it would
+survive. None was drawn in this run.
