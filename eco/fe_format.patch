@@ -107,7 +107,7 @@ index ab004d5..2191c49 100644
       - taken; a satellite reads its six words when its turn starts, so the
         write reaches the satellites not yet started (the EN bits are latched at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 11a0e3e..e58f77e 100644
+index 375bd23..8bfb3e6 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -37,14 +37,15 @@ Normal operation
@@ -228,9 +228,9 @@ index 11a0e3e..e58f77e 100644
     * - CS_N high
       - one SCLK period between frames
       - holds the SPI bit counter and shift register in reset; the holding
-@@ -772,14 +796,16 @@ script. Signals use Metal1 to Metal5 only, except that a bond pad joins its
- pad cell on TopMetal2. A project script on the routed chip fails any signal
- shape above Metal5 that lies outside a pad or belongs to another net.
+@@ -939,14 +963,16 @@ the only other bank that holds through its workload (the transform settings, 13
+ flops) would save about 0.06 mW, while a second gate made the tree builder split
+ the datapath gate's clusters and cost 0.26 mW of clock tree.
  
 -Engineering change provision
 -----------------------------
@@ -253,7 +253,7 @@ index 11a0e3e..e58f77e 100644
  corner with the flow's parasitics: the slack of the paths from each of the 64
  read register flops, and the free sites within 100 um of any of them, with fill
 diff --git a/rtl/core/oderzo_core.v b/rtl/core/oderzo_core.v
-index 87d6baa..0ce58c9 100644
+index d65b936..96d4cd6 100644
 --- a/rtl/core/oderzo_core.v
 +++ b/rtl/core/oderzo_core.v
 @@ -99,6 +99,7 @@ module oderzo_core #(
@@ -280,7 +280,7 @@ index 87d6baa..0ce58c9 100644
    wire        rs_done;
    wire        rs_cap_rd_en;
    wire        code_start;
-@@ -260,6 +263,7 @@ module oderzo_core #(
+@@ -261,6 +264,7 @@ module oderzo_core #(
      .cap_ms_m1            (cfg_cap_ms_m1),
      .coh_ms_m1            (cfg_coh_ms_m1),
      .nbins_m1             (cfg_nbins_m1),
@@ -288,7 +288,7 @@ index 87d6baa..0ce58c9 100644
      .scale_fwd            (cfg_scale_fwd),
      .scale_inv            (cfg_scale_inv),
      .scale_code           (cfg_scale_code),
-@@ -299,6 +303,7 @@ module oderzo_core #(
+@@ -300,6 +304,7 @@ module oderzo_core #(
      .rs_start_pos         (rs_start_pos),
      .rs_freq0             (rs_freq0),
      .rs_rate              (rs_rate),
@@ -296,7 +296,7 @@ index 87d6baa..0ce58c9 100644
      .rs_done              (rs_done),
      .rs_cap_rd_en         (rs_cap_rd_en),
      .code_start           (code_start),
-@@ -370,6 +375,7 @@ module oderzo_core #(
+@@ -373,6 +378,7 @@ module oderzo_core #(
      .start_pos   (rs_start_pos),
      .freq0       (rs_freq0),
      .rate        (rs_rate),
@@ -305,7 +305,7 @@ index 87d6baa..0ce58c9 100644
      .done        (rs_done),
      .cap_rd_en   (rs_cap_rd_en),
 diff --git a/rtl/core/reg_file.v b/rtl/core/reg_file.v
-index 8b99c9f..65d7657 100644
+index bcafb18..b7ba41e 100644
 --- a/rtl/core/reg_file.v
 +++ b/rtl/core/reg_file.v
 @@ -22,6 +22,7 @@ module reg_file (
@@ -316,7 +316,7 @@ index 8b99c9f..65d7657 100644
    output reg [10:0] scale_fwd,
    output reg [10:0] scale_inv,
    output reg [10:0] scale_code,
-@@ -147,6 +148,18 @@ module reg_file (
+@@ -158,6 +159,18 @@ module reg_file (
      end
    end
  
@@ -335,7 +335,7 @@ index 8b99c9f..65d7657 100644
    // CONTROL: soft reset wins over abort, abort over start and capture
    wire control_wr = reg_wr & (host_addr[3:0] == 4'h2);
  
-@@ -329,7 +342,7 @@ module reg_file (
+@@ -331,7 +344,7 @@ module reg_file (
    always @* begin
      case (host_addr[3:0])
        4'h0: reg_value = CHIP_ID;
@@ -345,10 +345,10 @@ index 8b99c9f..65d7657 100644
        4'h4: reg_value = {29'd0, irq_enable};
        4'h5: reg_value = {29'd0, irq_status};
 diff --git a/rtl/core/resampler.v b/rtl/core/resampler.v
-index 4cc8ce7..60c9e85 100644
+index 87abaa4..5ab966a 100644
 --- a/rtl/core/resampler.v
 +++ b/rtl/core/resampler.v
-@@ -15,6 +15,7 @@ module resampler #(
+@@ -16,6 +16,7 @@ module resampler #(
    input      [13:0]        start_pos,
    input      [31:0]        freq0,
    input      [31:0]        rate,
@@ -356,7 +356,7 @@ index 4cc8ce7..60c9e85 100644
    output reg               busy,
    output reg               done,
    output                   cap_rd_en,
-@@ -155,6 +156,21 @@ module resampler #(
+@@ -175,6 +176,21 @@ module resampler #(
      end
    end
  
@@ -378,9 +378,9 @@ index 4cc8ce7..60c9e85 100644
    // two-word sample window
    reg [31:0] word_prev;
    reg [31:0] word_cur;
-@@ -165,7 +181,7 @@ module resampler #(
+@@ -189,7 +205,7 @@ module resampler #(
        word_cur <= 32'd0;
-     end else if (read_pipe[2]) begin
+     end else begin
        word_prev <= word_cur;
 -      word_cur <= cap_rd_data;
 +      word_cur <= word_in;
@@ -388,10 +388,10 @@ index 4cc8ce7..60c9e85 100644
    end
  
 diff --git a/rtl/core/sequencer.v b/rtl/core/sequencer.v
-index 611e355..14b032a 100644
+index 8f841e0..b493b14 100644
 --- a/rtl/core/sequencer.v
 +++ b/rtl/core/sequencer.v
-@@ -17,6 +17,7 @@ module sequencer (
+@@ -18,6 +18,7 @@ module sequencer (
    input      [1:0]  cap_ms_m1,
    input      [1:0]  coh_ms_m1,
    input      [2:0]  nbins_m1,
@@ -399,7 +399,7 @@ index 611e355..14b032a 100644
    input      [10:0] scale_fwd,
    input      [10:0] scale_inv,
    input      [10:0] scale_code,
-@@ -66,6 +67,7 @@ module sequencer (
+@@ -67,6 +68,7 @@ module sequencer (
    output reg [13:0] rs_start_pos,
    output reg [31:0] rs_freq0,
    output reg [31:0] rs_rate,
@@ -407,7 +407,7 @@ index 611e355..14b032a 100644
    input             rs_done,
    input             rs_cap_rd_en,
  
-@@ -231,6 +233,17 @@ module sequencer (
+@@ -236,6 +238,17 @@ module sequencer (
      end
    end
  
