@@ -314,6 +314,17 @@ $(REPORTS)/6_final.eco_room.rpt: flow/scripts/eco_room.tcl $(BUILD)/6_final.key 
 	ECO_ROOM_REGISTERS="$(ECO_ROOM_REGISTERS)" ECO_ROOM_RADIUS=$(ECO_ROOM_RADIUS) \
 	  $(PNR_RUN) -log $(LOGS)/6_eco_room.log flow/scripts/eco_room.tcl > /dev/null
 
+# Clock gates of the routed layout: registers and tree cells below each gate,
+# arrivals at the slow and fast corners, and the hold buffers. It reads the
+# final database and its parasitics as they stand, without rebuilding them.
+# BUILD may name another build of the level, with CLOCK_GATE_REPORT outside it.
+CLOCK_GATE_REPORT ?= $(REPORTS)/6_final.clock_gates.rpt
+.PHONY: clock-gate-report
+clock-gate-report:
+	@mkdir -p $(dir $(CLOCK_GATE_REPORT))
+	CLOCK_GATE_REPORT=$(CLOCK_GATE_REPORT) $(PNR_RUN) -log $(basename $(CLOCK_GATE_REPORT)).log \
+	  flow/scripts/clock_gates.tcl > /dev/null
+
 # the routed layout's picture for the documents, small enough to commit
 DOC_PICTURE_RESOLUTION ?= 2.5
 .PHONY: doc-picture
