@@ -21,11 +21,16 @@ EQUIVALENCE_RELEASE_UNITS = fft_engine $(EQUIVALENCE_RELEASE_CHIP_UNITS) oderzo
 # test clock mux, so its registers are paired with their own polarity
 EQUIVALENCE_RELEASE_KEEP_POLARITY ?= spi_slave
 
+# The units' reset, released by a synchronizer on their clock. spi_slave takes
+# the chip's reset pin unsynchronized, so there a release may meet a clock edge.
+EQUIVALENCE_RELEASE_RESET ?= rst_n
+EQUIVALENCE_RELEASE_RAW_RESET ?= spi_slave
+
 # the gated copies of release 1.0's result_file, as patches on its RTL
 EQUIVALENCE_RELEASE_CASES ?= tests/cases/equivalence_release
 
 export EQUIVALENCE_RELEASE_EXCLUDE EQUIVALENCE_RELEASE_BUDGET_S EQUIVALENCE_RELEASE_SCAN_ENABLE
-export EQUIVALENCE_RELEASE_UNITS EQUIVALENCE_RELEASE_KEEP_POLARITY
+export EQUIVALENCE_RELEASE_UNITS EQUIVALENCE_RELEASE_KEEP_POLARITY EQUIVALENCE_RELEASE_RESET EQUIVALENCE_RELEASE_RAW_RESET
 
 .PHONY: equivalence-release equivalence-release-src equivalence-release-cases
 
@@ -52,11 +57,12 @@ equivalence-release: equivalence-release-src
 # Release 1.0's result_file with its result banks behind clock gates: with
 # each bank's load condition as enable it must pass, and with a term of it
 # dropped it must fail, unless the exclusion list of the case leaves the banks out.
+# The same two hold with a low rst_n added to each enable, as release 1.1 has it.
 EQUIVALENCE_RELEASE_CASE_TREE = $(EQUIVALENCE_RELEASE_OUT)/cases
 EQUIVALENCE_RELEASE_CASE_RUN = $(MAKE) --no-print-directory LEVEL=oderzo EQUIVALENCE_RELEASE_CHIP_UNITS=result_file \
 	EQUIVALENCE_RELEASE_GLUE_TOP=
 equivalence-release-cases: equivalence-release-src
-	@for case in gated gate_term_dropped; do \
+	@for case in gated gate_term_dropped reset_term reset_term_gate_term_dropped; do \
 	  rm -rf $(EQUIVALENCE_RELEASE_CASE_TREE)/$$case; \
 	  mkdir -p $(EQUIVALENCE_RELEASE_CASE_TREE)/$$case; \
 	  cp -r $(EQUIVALENCE_RELEASE_OLDER)/rtl $(EQUIVALENCE_RELEASE_CASE_TREE)/$$case/; \
@@ -72,6 +78,12 @@ equivalence-release-cases: equivalence-release-src
 	$(EQUIVALENCE_RELEASE_CASE_RUN) EQUIVALENCE_RELEASE_EXCLUDE=$(EQUIVALENCE_RELEASE_CASES)/result_file.exclude \
 	  EQUIVALENCE_RELEASE_NEWER=$(EQUIVALENCE_RELEASE_CASE_TREE)/gate_term_dropped \
 	  EQUIVALENCE_RELEASE_LEVEL_OUT=$(EQUIVALENCE_RELEASE_CASE_TREE)/gate_term_dropped_left_out_run equivalence-release-level
+	$(EQUIVALENCE_RELEASE_CASE_RUN) EQUIVALENCE_RELEASE_EXCLUDE=/dev/null \
+	  EQUIVALENCE_RELEASE_NEWER=$(EQUIVALENCE_RELEASE_CASE_TREE)/reset_term \
+	  EQUIVALENCE_RELEASE_LEVEL_OUT=$(EQUIVALENCE_RELEASE_CASE_TREE)/reset_term_run equivalence-release-level
+	$(EQUIVALENCE_RELEASE_CASE_RUN) EQUIVALENCE_RELEASE_EXCLUDE=/dev/null EQUIVALENCE_RELEASE_EXPECT=difference \
+	  EQUIVALENCE_RELEASE_NEWER=$(EQUIVALENCE_RELEASE_CASE_TREE)/reset_term_gate_term_dropped \
+	  EQUIVALENCE_RELEASE_LEVEL_OUT=$(EQUIVALENCE_RELEASE_CASE_TREE)/reset_term_gate_term_dropped_run equivalence-release-level
 
 else
 

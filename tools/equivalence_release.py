@@ -50,8 +50,15 @@ def pattern_regex(pattern):
     return re.compile(text + r"\Z")
 
 
-# library cells: state outputs of flip-flops and latches, outputs of clock gates
-def read_cells(paths):
+def control_pin(expression):
+    """The pin of an active-low clear or preset such as RESET_B' or !RESET_B."""
+    match = re.fullmatch(r"\s*(?:!\s*(\w+)|(\w+)\s*')\s*", expression)
+    return (match.group(1) or match.group(2)) if match else None
+
+
+# library cells: state outputs of flip-flops and latches, outputs of clock gates,
+# and the data pin and active-low clears and presets of flip-flops
+def read_cells(paths, flops=None):
     registers = {}
     gates = {}
     for path in paths:
@@ -71,6 +78,13 @@ def read_cells(paths):
             if not state:
                 continue
             registers[match.group(1)] = {}
+            flop = re.search(r"\bff\s*\([^)]*\)\s*\{([^{}]*)\}", body)
+            if flop is not None and flops is not None:
+                next_state = re.search(r"next_state\s*:\s*\"\s*(\w+)\s*\"", flop.group(1))
+                controls = [control_pin(value) for value in
+                            re.findall(r"\b(?:clear|preset)\s*:\s*\"([^\"]*)\"", flop.group(1))]
+                flops[match.group(1)] = {"data": next_state.group(1) if next_state else None,
+                                         "controls": {pin for pin in controls if pin}}
             for name, pin_text in outputs:
                 function = re.search(r"function\s*:\s*\"([^\"]*)\"", pin_text)
                 value = function.group(1).strip() if function else ""
@@ -79,6 +93,67 @@ def read_cells(paths):
                 elif value == state.group(2):
                     registers[match.group(1)][name] = True
     return registers, gates
+
+
+def read_outputs(paths):
+    """Output pins of every library cell, buses by their name, and whether an
+    output has a function, which a memory macro's outputs lack."""
+    outputs = {}
+    logic = set()
+    follow = {}
+    for path in paths:
+        with open(path, errors="replace") as source:
+            text = source.read()
+        starts = list(re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)", text))
+        for index, match in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            groups = list(re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?(\w+)", body))
+            names = outputs.setdefault(match.group(1), set())
+            for number, group in enumerate(groups):
+                stop = groups[number + 1].start() if number + 1 < len(groups) else len(body)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", body[group.end():stop])
+                if direction and direction.group(1) == "output":
+                    names.add(group.group(1))
+                    function = re.search(r"\b(?:function|state_function)\s*:\s*\"([^\"]*)\"", body[group.end():stop])
+                    if function:
+                        logic.add(match.group(1))
+                        expression = function.group(1).replace(" ", "")
+                        plain = re.fullmatch(r"\(*(\w+)\)*", expression)
+                        inverted = re.fullmatch(r"!\(*(\w+)\)*|\(*(\w+)\)*'", expression)
+                        if plain:
+                            follow[match.group(1)] = (group.group(1), plain.group(1), False)
+                        elif inverted:
+                            follow[match.group(1)] = (group.group(1), inverted.group(1) or inverted.group(2), True)
+            if len(names) != 1:
+                follow.pop(match.group(1), None)
+    return outputs, logic, follow
+
+
+def reset_copies(design, reset, follow):
+    """Nets that carry the reset through buffers and pairs of inverters."""
+    links = []
+    for _, _, statement in statements(design.body()):
+        assignment = re.match(r"\s*assign\s+(" + IDENTIFIER + r"(?:\[\d+\])?)\s*=\s*(~?)\s*("
+                              + IDENTIFIER + r"(?:\[\d+\])?)\s*;", statement + " ")
+        if assignment:
+            links.append((clean(assignment.group(3) + " "), clean(assignment.group(1) + " "),
+                          assignment.group(2) == "~"))
+            continue
+        head = instance_head(statement)
+        if head and head[0] in follow:
+            output, source, inverted = follow[head[0]]
+            if head[3].get(output) and head[3].get(source):
+                links.append((clean(head[3][source] + " "), clean(head[3][output] + " "), inverted))
+    parity = {reset: False}
+    changed = True
+    while changed:
+        changed = False
+        for source, target, inverted in links:
+            if source in parity and target not in parity:
+                parity[target] = parity[source] != inverted
+                changed = True
+    return {net for net, odd in parity.items() if not odd}
 
 
 # netlist text
@@ -107,6 +182,20 @@ def connections(text):
             index += 1
         result[match.group(1)] = text[match.end():index - 1].strip()
     return result
+
+
+def replace_pin(statement, pin, text):
+    """The statement with the net of one pin replaced."""
+    match = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(", statement)
+    depth = 1
+    index = match.end()
+    while depth and index < len(statement):
+        if statement[index] == "(":
+            depth += 1
+        elif statement[index] == ")":
+            depth -= 1
+        index += 1
+    return statement[:match.end()] + text + statement[index - 1:]
 
 
 def instance_head(statement):
@@ -141,6 +230,7 @@ class Design:
         self.header_ports = [port.strip() for port in self.header.group(1).split(",")]
         self.ports = [clean(port) for port in self.header_ports]
         self.dropped_ports = []
+        self.wires = []
 
     def body(self):
         return self.text[self.body_start:self.body_end]
@@ -170,6 +260,7 @@ class Design:
         header = ", ".join(kept + [name for name, _ in inputs] + [name for name, _ in outputs])
         declarations = "".join(f"\n  input [{width - 1}:0] {name};" for name, width in inputs)
         declarations += "".join(f"\n  output {name};" for name, _ in outputs)
+        declarations += "".join(f"\n  wire [{width - 1}:0] {name};" for name, width in self.wires)
         assignments = "".join(f"\n  assign {name} = {value};" for name, value in outputs)
         text = (self.text[:self.header.start(1)] + header + ");" + declarations + "".join(pieces)
                 + "".join(self.added) + assignments + "\n" + self.text[self.body_end:])
@@ -271,6 +362,123 @@ def drop_idle_gates(design, gates):
     return dropped
 
 
+def net_bits(text, ranges):
+    """The one-bit nets of a connection, a bus without index standing for all its bits."""
+    bits = []
+    text = re.sub(r"(?<![\w$\\])\d*\s*'[sS]?[bhdoBHDO]\s*[0-9a-fA-FxXzZ_?]+", " ", text)
+    pattern = r"(\\\S+\s|[A-Za-z_][\w$]*)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?"
+    for match in re.finditer(pattern, text + " "):
+        name = clean(match.group(1))
+        if match.group(2) is not None:
+            most = int(match.group(2))
+            least = int(match.group(3)) if match.group(3) is not None else most
+            bits.extend(f"{name}[{index}]" for index in range(min(most, least), max(most, least) + 1))
+        elif name in ranges:
+            most, least = ranges[name]
+            bits.extend(f"{name}[{index}]" for index in range(min(most, least), max(most, least) + 1))
+        else:
+            bits.append(name)
+    return bits
+
+
+def unread_registers(path, top, cells, gates, outputs, logic):
+    """Flip-flops of a netlist that no output port and no pin of a box reads."""
+    design = Design(path, top)
+    body = design.body()
+    ranges = {}
+    for match in re.finditer(r"\b(?:wire|output|input|reg)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*([^;]*);", body):
+        for name in match.group(3).split(","):
+            ranges[clean(name + " ")] = (int(match.group(1)), int(match.group(2)))
+    drivers = {}
+    flops = {}
+    boxes = []
+    for _, _, statement in statements(body):
+        assignment = re.match(r"\s*assign\s+(.*?)\s*=(.*);\s*\Z", statement, re.S)
+        if assignment:
+            sources = net_bits(assignment.group(2), ranges)
+            for bit in net_bits(assignment.group(1), ranges):
+                drivers[bit] = sources
+            continue
+        head = instance_head(statement)
+        if not head:
+            continue
+        cell, instance, _, pins = head
+        if cell not in outputs:
+            boxes.append([bit for net in pins.values() for bit in net_bits(net, ranges)])
+            continue
+        sources = [bit for pin, net in pins.items() if pin not in outputs[cell] for bit in net_bits(net, ranges)]
+        for pin, net in pins.items():
+            if pin in outputs[cell]:
+                for bit in net_bits(net, ranges):
+                    drivers[bit] = sources
+        if cell in cells:
+            flops[instance] = [bit for pin, net in pins.items() if pin in outputs[cell]
+                               for bit in net_bits(net, ranges)]
+        elif cell not in gates and cell not in logic:
+            boxes.append(sources)
+    ports = re.findall(r"\boutput\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(" + IDENTIFIER + r")\s*;", body)
+    pending = [bit for _, _, name in ports for bit in net_bits(clean(name), ranges)]
+    for sources in boxes:
+        pending.extend(sources)
+    seen = set()
+    while pending:
+        bit = pending.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        pending.extend(drivers.get(bit, []))
+    return sorted(instance for instance, bits in flops.items() if not any(bit in seen for bit in bits))
+
+
+def hold_in_reset(golden, candidate, cells, flops, follow, reset):
+    """Each flip-flop that the reset clears or presets loads its own value while
+    the reset is low, in both designs.
+
+    What a flip-flop's data pin carries while its asynchronous clear is active
+    is never stored, unless the clear ends at the clock's edge, which the job
+    rules out (race: hold). The rewrite leaves each design's behaviour as it
+    was, and it hides the terms that only open a clock gate during the reset.
+    """
+    counts = []
+    for design, word_level in ((golden, True), (candidate, False)):
+        removed = set(design.removed)
+        copies = reset_copies(design, reset, follow)
+        count = 0
+        for start, end, statement in statements(design.body()):
+            head = instance_head(statement)
+            if not head or (start, end) in removed:
+                continue
+            cell, _, parameters, pins = head
+            if word_level:
+                polarity = re.search(r"\.ARST_POLARITY\s*\(\s*(?:\d*'[bhd])?(\d+)\s*\)", parameters)
+                if cell not in ("$adff", "$adffe") or clean(pins.get("ARST", "")) not in copies \
+                        or not polarity or int(polarity.group(1)) != 0:
+                    continue
+                width = re.search(r"\.WIDTH\s*\(\s*(?:\d+'d)?(\d+)\s*\)", parameters)
+                data, state, width = "D", pins.get("Q", ""), int(width.group(1)) if width else 1
+            else:
+                flop = flops.get(cell)
+                if not flop or not flop["data"] or not any(clean(pins.get(pin, "")) in copies
+                                                           for pin in flop["controls"]):
+                    continue
+                outputs = [(pin, inverted) for pin, inverted in sorted(cells[cell].items(),
+                                                                      key=lambda item: item[1]) if pins.get(pin)]
+                if not outputs:
+                    continue
+                pin, inverted = outputs[0]
+                data, state, width = flop["data"], ("~" if inverted else "") + pins[pin], 1
+            if not pins.get(data) or not state:
+                continue
+            name = f"reset_hold__{len(design.wires)}"
+            design.wires.append((name, width))
+            design.removed.append((start, end))
+            design.replaced[(start, end)] = replace_pin(statement, data, name)
+            design.added.append(f"\n  assign {name} = {reset} ? {pins[data]} : {state} ;")
+            count += 1
+        counts.append(count)
+    return counts
+
+
 def prepare(arguments):
     """Copies of the older reference and the newer netlist for a paired job.
 
@@ -280,7 +488,8 @@ def prepare(arguments):
     """
     rows = [row for row in read_rows(arguments.exclude, set(arguments.units.split()))
             if row["unit"] == arguments.unit]
-    cells, gates = read_cells(arguments.liberty)
+    flops = {}
+    cells, gates = read_cells(arguments.liberty, flops)
     if not cells:
         fail("the libraries name no flip-flop")
 
@@ -334,6 +543,14 @@ def prepare(arguments):
     golden_gates = drop_idle_gates(golden, gates) if ports else 0
     candidate_gates = drop_idle_gates(candidate, gates) if ports else 0
 
+    if arguments.reset:
+        if arguments.reset not in golden.ports or arguments.reset not in candidate.ports:
+            fail(f"no input {arguments.reset} in both designs")
+        _, _, follow = read_outputs(arguments.liberty)
+        golden_holds, candidate_holds = hold_in_reset(golden, candidate, cells, flops, follow, arguments.reset)
+        print(f"{arguments.reset}: {golden_holds} registers of the older and {candidate_holds} flip-flops "
+              "of the newer release hold their value while it is low")
+
     held = detach_new_pins(golden, candidate, box_pins(arguments.boxes), arguments.scan_enable) \
         if arguments.boxes else []
     for _, _, instance, value in held:
@@ -352,6 +569,25 @@ def prepare(arguments):
     if golden_gates or candidate_gates:
         print(f"left out: {golden_gates} clock gates of the older and {candidate_gates} of the newer release, "
               "which clocked only registers left out")
+
+    # Flip-flops that only listed registers read reach no output or box pin
+    # once those are cut, so the proof says little or nothing of them.
+    unread = {}
+    if ports:
+        outputs, logic, _ = read_outputs(arguments.liberty)
+        before = set(unread_registers(arguments.netlist, arguments.top, cells, gates, outputs, logic))
+        for instance in unread_registers(arguments.netlist_out, arguments.top, cells, gates, outputs, logic):
+            if instance not in before:
+                name = instance.split("$_", 1)[0]
+                word = re.sub(r"\[\d+\]\Z", "", name)
+                unread[word] = unread.get(word, 0) + 1
+    with open(arguments.unread_report, "w") as report:
+        report.write("unit\tregister\tnewer bits\n")
+        for word, count in sorted(unread.items()):
+            report.write(f"{arguments.unit}\t{word}\t{count}\n")
+    if unread:
+        print("no output or box pin depends on these, as only registers left out read them: "
+              + ", ".join(f"{word} ({count} bits)" for word, count in sorted(unread.items())))
 
 
 def open_points(report, shown=8):
@@ -434,6 +670,7 @@ def table(arguments):
     header = ["unit", "synthesis", "release", "registers", "outputs", "box pins", "left out", "check s"]
     lines = []
     left_out = []
+    unread = []
     unproved = []
     for unit in arguments.units:
         folders = sorted(folder for folder in glob.glob(os.path.join(arguments.folder, "*", unit))
@@ -458,6 +695,11 @@ def table(arguments):
                       f"{len(rows)} rows, {bits} bits", f"{seconds:.1f}"])
         for row in rows:
             left_out.append(f"{unit}: {row[1]} ({row[3]} bits of the older, {row[4]} of the newer release): {row[5]}")
+        if os.path.exists(os.path.join(folder, "unread.tsv")):
+            with open(os.path.join(folder, "unread.tsv")) as source:
+                words = [line.rstrip("\n").split("\t") for line in source][1:]
+            if words:
+                unread.append(f"{unit}: " + ", ".join(f"{word[1]} ({word[2]} bits)" for word in words))
         for name, report in (("synthesis", synthesis), ("release", release)):
             if report.get("exit_code") != 0:
                 unproved.append(f"{unit} {name}: {report.get('verdict', 'no report')} "
@@ -469,6 +711,10 @@ def table(arguments):
     print()
     print("Left out by the exclusion list:" if left_out else "Left out by the exclusion list: nothing")
     for line in left_out:
+        print(f"  {line}")
+    if unread:
+        print("No output or box pin depends on these, as only registers left out read them:")
+    for line in unread:
         print(f"  {line}")
     print("Not proved:" if unproved else "Not proved: nothing")
     for line in unproved:
@@ -485,8 +731,10 @@ def main():
     job.add_argument("--top", required=True)
     job.add_argument("--scan-enable", default="scan_en")
     job.add_argument("--liberty", nargs="+", required=True)
+    job.add_argument("--reset")
     job.add_argument("--boxes")
     job.add_argument("--report", required=True)
+    job.add_argument("--unread-report", required=True)
     job.add_argument("reference")
     job.add_argument("reference_out")
     job.add_argument("netlist")

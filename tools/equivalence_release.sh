@@ -93,6 +93,18 @@ if [ "$glue" = 1 ] || [[ " $EQUIVALENCE_RELEASE_KEEP_POLARITY " == *" $unit "* ]
   claim="registers: paired"
 fi
 
+# Inside a unit the reset is released by a synchronizer on the unit's clock,
+# never at a clock edge, so what a flip-flop's data pin carries while the reset
+# is low is never stored. Both designs hold their flip-flops there, which drops
+# the reset term of the newer release's clock gates from the compare.
+reset=""
+race=""
+if [ "$glue" != 1 ] && [ -n "$EQUIVALENCE_RELEASE_RESET" ] \
+    && [[ " $EQUIVALENCE_RELEASE_RAW_RESET " != *" $unit "* ]]; then
+  reset=$EQUIVALENCE_RELEASE_RESET
+  race="race: hold"
+fi
+
 # the newer release's netlist, by the level's synthesis script unless given
 if [ -n "$netlist" ]; then
   cp "$(readlink -e "$netlist")" "$folder/in/netlist.v"
@@ -126,11 +138,11 @@ if [ "$glue" = 1 ]; then
   box_options=(--boxes "$folder/in/older.v.boxes")
 fi
 "$python" "$helper" prepare --exclude "$exclude" --unit "$unit" --units "$EQUIVALENCE_RELEASE_UNITS" \
-  --top "$unit" --scan-enable "$scan_enable" --liberty "${libraries[@]}" --report "$folder/left_out.tsv" "${box_options[@]}" \
+  --top "$unit" --scan-enable "$scan_enable" ${reset:+--reset "$reset"} --liberty "${libraries[@]}" --report "$folder/left_out.tsv" --unread-report "$folder/unread.tsv" "${box_options[@]}" \
   "$folder/in/older.v" "$folder/in/older_kept.v" "$folder/in/netlist.v" "$folder/in/netlist_kept.v" \
   | sed "s/^/$unit: /"
 
-# job file: $1 name, $2 golden, $3 candidate, $4 boxes, $5 clock gates
+# job file: $1 name, $2 golden, $3 candidate, $4 boxes, $5 clock gates, $6 race
 write_job() {
   local job liberty constants="" control_rule=off
   liberty=$(printf "'%s', " "${libraries[@]}")
@@ -151,6 +163,7 @@ write_job() {
   job=${job//@CONTROL_RULE@/$control_rule}
   job=${job//@CLOCKS@/$(printf "'%s', " $clocks | sed 's/, $//')}
   job=${job//@CONSTANTS@/$constants}
+  job=${job//@RACE@/$6}
   job=${job//@THREADS@/$THREADS}
   job=${job//@BUDGET@/$budget}
   job=${job//@NAME@/$1}
@@ -174,8 +187,8 @@ run_job() {
 # The netlist against the newer release, clock gates as cells, so that the
 # proof below speaks of the newer RTL. Then the older release against the same
 # netlist, with each clock gate read as the enable of its registers.
-write_job synthesis newer.v netlist.v newer.v.boxes as_cells
-write_job release older_kept.v netlist_kept.v older.v.boxes as_enables
+write_job synthesis newer.v netlist.v newer.v.boxes as_cells ""
+write_job release older_kept.v netlist_kept.v older.v.boxes as_enables "$race"
 synthesis_status=0
 release_status=0
 run_job synthesis || synthesis_status=$?
