@@ -49,6 +49,11 @@ step ir_drop_oderzo_eco make ir-drop-eco
 step grid_current_oderzo_eco make grid-current-eco
 step reset_x_oderzo_eco make reset-x-eco
 
+# the RTL against release 1.0's, and the power of each level by unit and kind
+step equivalence_release make equivalence-release
+step equivalence_release_cases make equivalence-release-cases
+step power_table make power-table
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failed_steps[*]}"
