@@ -265,18 +265,10 @@ reason = "a chain that starts on fe_clk or sclk registers passes through its loc
 start = "build/oderzo/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_24417_", "_24418_", "_24419_", "_24424_", "_24425_", "_24429_", "_24430_",
-  "_24433_", "_24434_", "_24437_", "_24438_", "_24441_", "_24442_", "_24446_",
-  "_24447_", "_24452_", "_24453_", "_24456_", "_24457_", "_24460_", "_24461_",
-  "_24464_", "_24465_", "_24468_", "_24469_", "_24472_", "_24473_", "_24475_",
-  "_24476_", "_24479_", "_24480_", "_24483_", "_24484_", "_24487_", "_24488_",
-  "_24491_", "_24492_", "_24495_", "_24496_", "_24499_", "_24500_", "_24503_",
-  "_24504_", "_24507_", "_24508_", "_24510_", "_24511_", "_24624_", "_24625_",
-  "_24628_", "_24629_", "_24632_", "_24633_", "_24636_", "_24637_", "_24640_",
-  "_24641_", "_24644_", "_24645_", "_24647_", "_24648_", "_24650_", "_24651_",
-  "_24653_", "_24654_", "_35820_", "_35821_", "_35823_", "_35824_"
+  "_22957_", "_22969_", "_22981_", "_22985_",
+  "_33510_", "_33511_", "_33512_", "_33513_"
 ]
-reason = "the change gives the resampler's word registers and one read-back bit new input cones, and removes the gates of their old cones that nothing reads any more. The names are those of the change on the signed-off layout of oderzo_signoff_5 (reports/5_eco.changes.rpt), and must be renewed when the change is rebuilt on another start"
+reason = "the change gives the resampler's word registers and one read-back bit new input cones, and removes the gates of their old cones that nothing reads any more. The names are those of the change on release 1.1's layout of oderzo_power_1 (reports/5_eco.changes.rpt), and must be renewed when the change is rebuilt on another start"
 
 # The change must stay under 2% of the start's placed cells, fill aside. The
 # start's count is the final count less the added cells plus the removed ones.
