@@ -4,7 +4,9 @@ Oderzo-ACQ design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below has its failing case,
 its severity, the fix in the plan (or the reason there is none) and the test
-or run that covers it. A second review of the plan added the cases S1 to S3.
+or run that covers it. A second review of the plan added the cases S1 to S3, and the review of
+release 1.1's plan (workload power at the same function, cycles, timing and
+outline) added P1 to P4.
 The last column says what has been run so far, and what has not.
 
 .. list-table::
@@ -117,3 +119,53 @@ The last column says what has been run so far, and what has not.
      - The ``shift`` mode's constraints leave SCAN_EN free, with every
        register on ``core_clk``, so the capture cycle is timed at 40 ns.
      - The shift mode's constraints leave SCAN_EN free with every register on ``core_clk``. Both levels' whole sign-off runs time the shift mode so. The first chip run missed one scan path by 2.19 ns, which the scan stitch by clock removed; in ``oderzo_signoff_5`` the shift mode's worst setup slack is +3.889 ns at the slow corner.
+   * - P1
+     - fft_engine's datapath is already gated on ``busy``, its forward run is
+       about 82% transform, and its twiddle entry changes at nearly every
+       butterfly in eight of the eleven stages, so gating and twiddle reuse
+       there save well under 1 mW of the 22.59 mW planned to fall to 21.0.
+     - major
+     - fft_engine's goal only keeps it from rising (22.6 mW). The chip's goal
+       of 34.0 mW asks the chip's own 20.42 mW to fall to about 11.4 mW, from
+       the result file, product unit, search, resampler, sequencer and code
+       unit, which hold for about 85% of the run.
+     - The sign-off's power goals at both levels and the power tables by unit
+       and kind (``make power-table``) before and after. fft_engine is
+       unchanged at 22.595 mW, since a second gate there raised its power
+       (``fft_engine_gating_1``). The gated chip measured 26.81 mW with
+       ``--only power`` on its first routed layout; the whole runs are in
+       ``oderzo_power_1``.
+   * - P2
+     - The chip's levels check needs fft_engine's run to pass, so an open
+       power row at fft_engine leaves the chip and the engineering change
+       open, and the change carries the chip's power goal (0.01 mW over the
+       chip in release 1.0).
+     - major
+     - The change's row (``oderzo_eco:goals:power_mw``) stands in the pending
+       list beside the chip's until both meet the goal, and any open row means
+       the release is not signed off, as the README then says.
+     - The release run's verdicts at the three configurations.
+   * - P3
+     - A gate enable is control logic, and an enable term that the locked
+       bench cannot observe would survive the mutants check, whose bars the
+       chip cleared by one or two mutants in release 1.0.
+     - major
+     - Each enable is the bank's own load condition of release 1.0, so a
+       stuck-at-0 enable stops a bank that the bench reads, and bench,
+       coverage and mutants run on the gated RTL before any layout. A survivor
+       is listed with the test that it needs.
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the gated
+       RTL: the chip caught 28 of 30 and 17 of 20 (release 1.0: 27 and 16),
+       fft_engine 29 of 30 and 19 of 20; the one new survivor is listed in the
+       mutants record with the test it needs.
+   * - P4
+     - Proving release 1.1's RTL equal to release 1.0's at every register must
+       fail, because pipeline banks now hold while empty and the memory read
+       registers load only after a read.
+     - minor
+     - The proof covers every output and every register that the change does
+       not mean to alter, with each clock gate read as its registers' enable,
+       and lists what it leaves out with a reason.
+     - ``make equivalence-release``, unit by unit, with the list of intended
+       changes in ``tests/equivalence``; it fails on a gated copy with one
+       enable term dropped.

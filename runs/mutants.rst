@@ -83,7 +83,7 @@ Release 1.1's clock gating
 The testbench is locked in release 1.1, so a survivor in the gating logic
 could get no new check (design review P3). ``signoff run signoff/oderzo.toml
 --only lock,design,bench,coverage,mutants`` on the gated RTL (commit
-``644289f``) caught 28 of 30 and 17 of 20 at the chip, one mutant proved
+``159820a``) caught 28 of 30 and 17 of 20 at the chip, one mutant proved
 equivalent, with lines at 98.5% and branches at 95.7%. No drawn mutant fell in
 a gate's enable. Four survivors are the rows above (``fe_sampler`` counter,
 twiddle output register, resampler load valid, sequencer bin bit 0). The fifth
