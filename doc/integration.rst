@@ -39,6 +39,41 @@ pads, so every supply pad must be bonded. The project sets no order for
 bringing up the two supplies. RST_N is held low until both are within range
 and CORE_CLK runs.
 
+Workload power
+~~~~~~~~~~~~~~
+
+Power is the sign-off's, at the typical corner (1.2 V, 25 C), from the activity
+of the testbench's workload run. That run lasts 5.56 ms: the host loads the
+twiddles, configuration and one satellite's assistance over SPI, the chip
+captures 4 ms of samples, transforms the satellite's code and searches one
+4 ms bin, and the host reads the results. ``fft_engine`` counts with the
+average of its own forward-transform run (82% transform), which is more than it
+draws over the chip's run, where it works for about 0.8 ms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (``oderzo_power_1``)
+   * - chip, ``fft_engine`` included
+     - 43.02 mW
+     - 26.81 mW
+   * - chip without ``fft_engine``
+     - 20.42 mW
+     - 4.22 mW
+   * - ``fft_engine``
+     - 22.59 mW
+     - 22.59 mW
+   * - energy of the workload run
+     - 239 uJ
+     - 149 uJ
+
+Release 1.1 clocks most of the chip's register banks through clock gates that
+open only when a bank loads (specification, section Clock gating), so the
+core draws little between searches. Its figures come from the working build's
+run, ahead of its release run.
+
 Clocks
 ------
 
@@ -259,7 +294,14 @@ output. The models have some limits that a reader should know:
 Sign-off status
 ---------------
 
-This is release 1.0, commit ``ee4a554``. Its release run rebuilt every level
+Release 1.1 (workload power) is built from commit ``689c954``. In the working
+build its chip passed every sign-off check but the record (whose figures are
+release 1.0's until the release run renews them) at 26.81 mW, with setup
++1.580 ns and hold +0.070 ns, and ``fft_engine`` is release 1.0's. Its release
+run from a fresh clone has not been recorded yet, so release 1.1 is not signed
+off. The rest of this section is release 1.0's.
+
+Release 1.0 is commit ``ee4a554``. Its release run rebuilt every level
 from a fresh clone and gives SIGNOFF PASS, with the release bars too, at
 ``fft_engine`` (setup +2.401 ns, hold +0.077 ns), at the frozen chip (setup
 +1.241 ns, hold +0.078 ns, both modes at every corner, DRC and LVS clean,

@@ -63,3 +63,19 @@ east edge, so that the south row of macros sets the width. fft_engine could
 not be made near-square: a square core of its area is 845 um wide, less than
 two banks and a gap for its ports (969 um), and ports on its side edges would
 face the chip's neighbouring macros across 40 um channels.
+
+Release 1.1
+-----------
+
+Release 1.1 leaves the freeze of ``030a4d9`` for one reason, the workload
+power goal of 34.0 mW (design review P1). Its RTL changes are the scan enable
+wired to the core units (``e8c3ed7``) and the register-bank clock gates
+(``159820a``), which keep every port, cycle count and output of release 1.0.
+The locked testbench passes on them unchanged, and the release comparison
+proves every unit equal to release 1.0's RTL at every output and at every
+register but the 19 listed rows (tests/equivalence). fft_engine's RTL is
+unchanged.
+
+The RTL of release 1.1 is frozen at commit ``689c954`` (tree ``rtl/`` =
+``b811777``), the commit that its release run builds. The outline, pads,
+pad order, macro places and grid are those of release 1.0.

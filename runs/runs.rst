@@ -259,3 +259,25 @@ its record.
      - 0
      - 153,877, 528,339, 529,141
      - 56.3%, 57.1%, 57.2%
+   * - ``fft_engine_gating_1`` (a second clock gate in fft_engine, in a
+       separate build; not kept)
+     - fft_engine
+     - finish (GDS), sign-off (failed clock slew at two SRAMs)
+     - +2.322
+     - 0
+     - +0.074
+     - not recorded
+     - 0
+     - 156,427
+     - not measured
+   * - ``oderzo_power_1`` (release 1.1's gated chip at ``159820a``, in the
+       working build, with fft_engine of ``fft_engine_route_4``; flat timing)
+     - oderzo
+     - finish (GDS), sign-off
+     - +1.400
+     - 0
+     - +0.067
+     - 35 over the kept capacity
+     - 0
+     - 511,610
+     - 54.9%

@@ -8,7 +8,7 @@ file that a host reads over SPI. The chip level `oderzo` holds the 48-pad ring,
 eleven SRAMs and the core; the 2048-point FFT, `fft_engine`, is hardened as a
 partition of its own.
 
-![The routed chip (run oderzo_signoff_5, made by make doc-picture-oderzo)](doc/images/oderzo.png)
+![The routed chip with release 1.1's clock gates (run oderzo_power_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the host
 interface [doc/interface.rst](doc/interface.rst), the review table
@@ -73,6 +73,45 @@ mutant check called for, and the chip's remaining own checks on the changed
 layout (all passing on the release layouts). `git diff ee4a554 -- rtl
 constraints flow/scripts flow/oderzo flow/fft_engine designs signoff eco/fe_format.patch tools`
 shows no change.
+
+## Release 1.1 (workload power, not yet signed off)
+
+Release 1.1 is a low-power spin of the same chip: the workload power must fall
+from 43.02 mW to 34.0 mW or less, with fft_engine at 22.6 mW or less, while the
+function, cycle counts, pins, pad ring, macros, outline, clocks and every other
+limit stay those of release 1.0. The chip's register banks that hold for most
+of the workload now run on clock gates whose enables are their own load
+conditions (specification, section Clock gating), fft_engine is unchanged
+(runs/fft_engine_gating_1.rst), and the RTL of release 1.1 is frozen at
+`689c954` (runs/rtl_freeze.rst).
+
+Release 1.1 is **not signed off yet**: its release run from a fresh clone of
+`689c954` has not been recorded. The figures below come from the working
+build's run `oderzo_power_1` (runs/oderzo_power_1.rst), whose whole chip
+sign-off passed every check but `record` (its rows in runs/signoff.csv are
+release 1.0's until the release run renews them) and the pending row of the
+then-met power goal, since removed.
+
+| figure | release 1.0 (`ee4a554`) | release 1.1 working build |
+|---|---|---|
+| workload power, chip with fft_engine (goal 34.0 mW) | 43.02 mW | 26.81 mW |
+| the chip without fft_engine | 20.42 mW | 4.22 mW |
+| fft_engine (goal 22.6 mW) | 22.59 mW | 22.59 mW (unchanged) |
+| workload energy, 5.56 ms run | 239 uJ | 149 uJ |
+| setup / hold, worst corner, both modes | +1.241 / +0.078 ns | +1.580 / +0.070 ns |
+| flat timing, setup / hold | +1.135 / +0.076 ns | +1.400 / +0.067 ns |
+| clock gates / registers behind them | 48 / 1,128 | 88 / 3,897 |
+| tree cells / hold buffers | 1,590 / 728 | 2,063 / 478 |
+| placed cells, utilization (own check) | 30,749, 56.7% | 28,908, 54.9% |
+| cycle counts (4/3/2/1 ms bins, code) | 65,711 / 51,336 / 36,961 / 24,638 / 12,309 | the same |
+| mutants, chip, all / control | 27 of 30 / 16 of 20 | 28 of 30 / 17 of 20 |
+| engineering change, cells changed | 0.64% | 0.35% |
+
+The locked testbench passes unchanged, and `make equivalence-release` proves
+each unit of both levels equal to release 1.0's RTL at every output and every
+register but the 19 listed intended changes (tests/equivalence/README.rst).
+The power tables by unit and kind are runs/power_release_1.rst and
+runs/power_oderzo_power_1.rst (`make power-table`).
 
 ## Engineering change
 
