@@ -183,3 +183,19 @@ antenna violation. The decode's setup slack from the capture read registers is
 +6.141 ns (release 1.0: +5.846 ns). Both equivalence steps passed (patched
 synthesis against patched RTL, the changed layout against patched synthesis).
 The frozen check's list of removed cells was renewed from this start.
+
+Its whole sign-off (``make signoff-eco``) gave::
+
+    SIGNOFF FAIL oderzo_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+with the frozen check passing (ports, pins, pin order, outline and placement
+unchanged but the 8 listed cells), its goals met (0.35% of cells changed,
+26.823 mW against 34.0), setup +1.576 ns and hold +0.070 ns. The record check
+fails on figures recorded from release 1.0's change, as at the chip. On the
+change's layout the scan shift simulation (chains of 1,418 to 1,420 flops),
+signal layers, utilization (55.0%), flat timing (+1.400 / +0.067 ns), the IR
+sums (0.253% / 0.307%), grid current (53.1%) and the four-state reset check
+passed.
+
+Not done in this run: the release run from a fresh clone, which renews
+runs/signoff.csv, and the release bars at the chip and the change.

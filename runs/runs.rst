@@ -281,3 +281,13 @@ its record.
      - 0
      - 511,610
      - 54.9%
+   * - ``oderzo_power_1``, the front-end format change rebuilt on that layout
+     - oderzo_eco
+     - finish (GDS), sign-off
+     - +1.400
+     - 0
+     - +0.067
+     - not measured (incremental global route)
+     - 0
+     - 512,590
+     - 55.0%

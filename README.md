@@ -189,8 +189,33 @@ Closed:
   bonding diagram are in doc/pads.rst and the integration notes in
   doc/integration.rst.
 
+- Release 1.1's power: the chip's register banks run on clock gates derived
+  from their own load conditions; in the working build the chip measures
+  26.81 mW against 34.0 and fft_engine, unchanged, 22.59 mW against 22.6
+  (runs/oderzo_power_1.rst), with the locked testbench unchanged and passing
+  and every unit proved equal to release 1.0's RTL but the listed changes.
+
 Open:
 
+- Release 1.1 is not signed off: its release run (`RECORD=1 make signoff` and
+  the release bars from a fresh clone of `689c954`) has not been recorded, so
+  runs/signoff.csv still holds release 1.0's figures and the working build's
+  chip run fails only its `record` check against them.
+- The release comparison with release 1.0 leaves 19 registers out on purpose
+  (pipeline and read registers that now hold while empty), and through them
+  about 550 bits that only those registers read (the resampler's NCO, window and
+  point pipeline, the product unit's delay and operand stages, the search's
+  input stage) are not compared. The testbench covers them; no proof does.
+- One mutant of the gated RTL survives that no test of the locked testbench
+  can catch: the sequencer's assistance word counter cleared in the wrong state,
+  which reads the words in another order with the same values and ends the
+  search two cycles later per satellite (runs/mutants.rst).
+- A second clock gate in fft_engine made the tree builder split the datapath
+  gate's clusters and raised the partition's power by 0.24 mW
+  (runs/fft_engine_gating_1.rst); fft_engine was left as in release 1.0. Of the
+  two tree settings tried on that placement, a wider skew bound left 419 tree
+  cells against release 1.0's 291, and ignoring the gates' delay spread the
+  register arrivals over 0.93 ns.
 - The 1 ms bin takes 24,638 cycles against 20,000 per coherent millisecond.
   This conflict within the requirements (design review R3) has no fix within
   the architecture: the bin's forward and inverse transforms alone take 22,528
@@ -200,7 +225,7 @@ Open:
   the gap through which its ports enter set its width (see
   runs/rtl_freeze.rst).
 - Global routing reports congestion over the capacity that it keeps (the
-  chip's route stage: 60), while detailed routing ends with no violation.
+  chip's route stage: 60 in release 1.0, 35 in release 1.1's working build), while detailed routing ends with no violation.
 - The own grid current check judges a pad cell's pin shapes at the layer's
   least width, far narrower than they are drawn; its figure at the bond pad
   junctions (67%) is therefore pessimistic, and no finer model was made.
