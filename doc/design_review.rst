@@ -144,7 +144,10 @@ The last column says what has been run so far, and what has not.
      - The change's row (``oderzo_eco:goals:power_mw``) stands in the pending
        list beside the chip's until both meet the goal, and any open row means
        the release is not signed off, as the README then says.
-     - The release run's verdicts at the three configurations.
+     - The release run's verdicts at the three configurations. In the
+       working build (``oderzo_power_1``) the chip and the change meet the goal
+       at 26.81 and 26.82 mW, and fft_engine's unchanged run gives 22.595 mW;
+       the release run is not yet recorded.
    * - P3
      - A gate enable is control logic, and an enable term that the locked
        bench cannot observe would survive the mutants check, whose bars the
@@ -167,5 +170,7 @@ The last column says what has been run so far, and what has not.
        not mean to alter, with each clock gate read as its registers' enable,
        and lists what it leaves out with a reason.
      - ``make equivalence-release``, unit by unit, with the list of intended
-       changes in ``tests/equivalence``; it fails on a gated copy with one
-       enable term dropped.
+       changes in ``tests/equivalence``: every unit of both levels and the
+       chip's top prove equal with 19 registers left out, and about 550 bits
+       that only those registers read go unproved. It fails on a gated copy
+       with one enable term dropped.
