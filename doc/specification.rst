@@ -780,9 +780,10 @@ take about 4.7 ms of a 5.6 ms workload run, while the search takes under 1 ms.
 Each register bank that holds for most of the run is clocked through its own
 clock gate (an sg13g2_slgcp_1 behind the clock gate wrapper), placed with its
 registers, and the clock tree is built through the gate, so the tree below a
-closed gate stops too. A gate's enable is the bank's own load condition of
-release 1.0, so a register whose condition is the whole enable loads at every
-gated edge. Registers with a narrower condition keep it.
+closed gate stops too. A gate's enable is the load condition of the bank's
+registers, or for a pipeline bank the valid bit of the stage that feeds it. A
+register whose condition is the whole enable loads at every gated edge, and a
+register with a narrower condition keeps it.
 
 Three rules hold for every gate. The enable includes the core reset, so while
 ``core_rst_n`` is low the gate is open and its registers take their reset
