@@ -1,7 +1,7 @@
 release_1, the release run of release 1.0
 =========================================
 
-Release 1.0 is commit ``ee4a554``. We cloned it into an empty folder with an
+Release 1.0 is commit ``ee4a554``. The release run cloned it into an empty folder with an
 empty build and ran, in this order:
 
 1. ``RECORD=1 make signoff``: both levels rebuilt from the RTL to GDS, the
@@ -38,8 +38,8 @@ release figures equal those of ``make signoff`` within 2%. They are also the
 figures of the closure runs: ``RECORD=1`` left ``runs/signoff.csv`` unchanged,
 and the chip's and the partition's DEF and netlists are byte for byte those of
 ``oderzo_signoff_5`` and ``fft_engine_route_4``. The GDS files are not equal
-byte for byte (a GDS carries the time it was written), and we did not compare
-their shapes. Since the start
+byte for byte (a GDS carries the time it was written), and their shapes were not
+compared. Since the start
 database is the same, the change rebuilt into the same 128 added and 69
 removed cells, so the frozen check's list of removed cells still matched.
 
@@ -133,7 +133,7 @@ release clone on its layouts:
 
 The sign-off command's antenna check does not see a partition's pins, and
 the kit's antenna deck passes most such nets because it counts a driver that
-only a higher metal joins. We ran the kit's antenna deck once on the release
+only a higher metal joins. The kit's antenna deck ran once on the release
 chip's GDS (``build/oderzo/6_final.gds``, with fft_engine merged), in a
 scratch copy in which a diode no longer clears a net's ratio. It took 42 minutes and reported no marker
 in any of its 31 rules. It is not part of ``make signoff``, and it was not run

@@ -77,5 +77,5 @@ register but the 19 listed rows (tests/equivalence). fft_engine's RTL is
 unchanged.
 
 The RTL of release 1.1 is frozen at commit ``689c954`` (tree ``rtl/`` =
-``b811777``), the commit that its release run builds. The outline, pads,
-pad order, macro places and grid are those of release 1.0.
+``b811777``), the commit that its release run (``release_2``) builds. The
+outline, pads, pad order, macro places and grid are those of release 1.0.

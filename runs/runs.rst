@@ -291,3 +291,15 @@ its record.
      - 0
      - 512,590
      - 55.0%
+   * - ``release_2`` (release 1.1, commit ``689c954``, from a fresh clone:
+       both levels and the change rebuilt, signed off, then the release bars)
+     - fft_engine, oderzo, oderzo_eco
+     - finish (GDS), sign-off, release sign-off
+     - +2.313, +1.400, +1.400 (the same layouts as ``fft_engine_route_4``
+       and ``oderzo_power_1``)
+     - 0
+     - +0.078, +0.067, +0.067
+     - as in those runs
+     - 0
+     - 153,877, 511,610, 512,590
+     - 56.3%, 54.9%, 55.0%

@@ -18,36 +18,36 @@ oderzo,bench_bin2_cycles,36961
 oderzo,bench_bin3_cycles,51336
 oderzo,bench_bin_cycles,65711
 oderzo,bench_code_cycles,12309
-oderzo,cell_area_um2,528339
+oderzo,cell_area_um2,511610
 oderzo,core_area_um2,1.97661e+06
 oderzo,die_area_um2,5.25775e+06
-oderzo,excepted_endpoints,9900
+oderzo,excepted_endpoints,9984
 oderzo,exceptions,19
-oderzo,hold_slack_ns,0.077533
+oderzo,hold_slack_ns,0.069975
 oderzo,max_delays_ns,74.775
 oderzo,period_ns,9.775
-oderzo,power_mw,43.0159
-oderzo,setup_slack_ns,1.24063
-oderzo,synth_cells,23219
-oderzo,timed_endpoints,33003
-oderzo,wire_length_um,1.75364e+06
+oderzo,power_mw,26.8095
+oderzo,setup_slack_ns,1.57955
+oderzo,synth_cells,22152
+oderzo,timed_endpoints,33138
+oderzo,wire_length_um,1.73038e+06
 oderzo_eco,acquisition_cycles,2.72691e+06
 oderzo_eco,bench_bin1_cycles,24638
 oderzo_eco,bench_bin2_cycles,36961
 oderzo_eco,bench_bin3_cycles,51336
 oderzo_eco,bench_bin_cycles,65711
 oderzo_eco,bench_code_cycles,12309
-oderzo_eco,cell_area_um2,529141
+oderzo_eco,cell_area_um2,512590
 oderzo_eco,core_area_um2,1.97661e+06
 oderzo_eco,die_area_um2,5.25775e+06
-oderzo_eco,eco_changed_cells_pct,0.640671
-oderzo_eco,excepted_endpoints,9904
+oderzo_eco,eco_changed_cells_pct,0.345925
+oderzo_eco,excepted_endpoints,9988
 oderzo_eco,exceptions,19
-oderzo_eco,hold_slack_ns,0.077533
+oderzo_eco,hold_slack_ns,0.069975
 oderzo_eco,max_delays_ns,74.775
 oderzo_eco,period_ns,9.775
-oderzo_eco,power_mw,43.0289
-oderzo_eco,setup_slack_ns,1.24068
-oderzo_eco,synth_cells,23344
-oderzo_eco,timed_endpoints,33017
-oderzo_eco,wire_length_um,1.76296e+06
+oderzo_eco,power_mw,26.8229
+oderzo_eco,setup_slack_ns,1.57574
+oderzo_eco,synth_cells,22172
+oderzo_eco,timed_endpoints,33152
+oderzo_eco,wire_length_um,1.73893e+06
