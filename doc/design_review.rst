@@ -134,7 +134,8 @@ The last column says what has been run so far, and what has not.
        unchanged at 22.595 mW, since a second gate there raised its power
        (``fft_engine_gating_1``). The gated chip measured 26.81 mW with
        ``--only power`` on its first routed layout; the whole runs are in
-       ``oderzo_power_1``.
+       ``oderzo_power_1`` and the release run in ``release_2``, whose tables
+       are ``power_release_1`` and ``power_release_2``.
    * - P2
      - The chip's levels check needs fft_engine's run to pass, so an open
        power row at fft_engine leaves the chip and the engineering change
@@ -144,10 +145,11 @@ The last column says what has been run so far, and what has not.
      - The change's row (``oderzo_eco:goals:power_mw``) stands in the pending
        list beside the chip's until both meet the goal, and any open row means
        the release is not signed off, as the README then says.
-     - The release run's verdicts at the three configurations. In the
-       working build (``oderzo_power_1``) the chip and the change meet the goal
-       at 26.81 and 26.82 mW, and fft_engine's unchanged run gives 22.595 mW;
-       the release run is not yet recorded.
+     - The release run's verdicts at the three configurations
+       (``release_2``): fft_engine 22.595 mW against 22.6, the chip 26.81 mW
+       and the change 26.82 mW against 34.0, SIGNOFF PASS at all three with
+       and without the release bars; the pending list holds only the 1 ms
+       bin's row (R3).
    * - P3
      - A gate enable is control logic, and an enable term that the locked
        bench cannot observe would survive the mutants check, whose bars the

@@ -55,7 +55,7 @@ draws over the chip's run, where it works for about 0.8 ms.
 
    * - figure
      - release 1.0
-     - release 1.1 (``oderzo_power_1``)
+     - release 1.1 (release run ``release_2``)
    * - chip, ``fft_engine`` included
      - 43.02 mW
      - 26.81 mW
@@ -71,8 +71,10 @@ draws over the chip's run, where it works for about 0.8 ms.
 
 Release 1.1 clocks most of the chip's register banks through clock gates that
 open only when a bank loads (specification, section Clock gating), so the
-core draws little between searches. Its figures come from the working build's
-run, ahead of its release run.
+core draws little between searches. Its figures come from release 1.1's
+release run, whose layouts are those of the working build's run
+``oderzo_power_1``. The chip with the front-end format change draws 26.82 mW
+(release 1.0: 43.03 mW).
 
 Clocks
 ------
@@ -294,12 +296,17 @@ output. The models have some limits that a reader should know:
 Sign-off status
 ---------------
 
-Release 1.1 (workload power) is built from commit ``689c954``. In the working
-build its chip passed every sign-off check but the record (whose figures are
-release 1.0's until the release run renews them) at 26.81 mW, with setup
-+1.580 ns and hold +0.070 ns, and ``fft_engine`` is release 1.0's. Its release
-run from a fresh clone has not been recorded yet, so release 1.1 is not signed
-off. The rest of this section is release 1.0's.
+Release 1.1 (workload power) is commit ``689c954``. Its release run rebuilt
+every level from a fresh clone and gives SIGNOFF PASS, with the release bars
+too, at ``fft_engine`` (unchanged: setup +2.401 ns, hold +0.077 ns,
+22.59 mW against 22.6), at the frozen chip (setup +1.580 ns, hold +0.070 ns,
+both modes at every corner, DRC and LVS clean, 26.81 mW against 34.0) and at
+the chip with the front-end format change (0.35% of cells changed, setup
++1.576 ns, hold +0.070 ns, 26.82 mW). Every project script passes but the
+listed 1 ms bin. The hand-off of release 1.1 has the same ``fft_engine``
+files as release 1.0's but the GDS, and the same chip LEF and SDC files; the
+chip's GDS, netlist, Liberty and SPEF files are new. The figures of release
+1.0 follow.
 
 Release 1.0 is commit ``ee4a554``. Its release run rebuilt every level
 from a fresh clone and gives SIGNOFF PASS, with the release bars too, at

@@ -19,20 +19,21 @@ diagram [doc/pads.rst](doc/pads.rst) and the integration notes
 
 ## Targets and results
 
-Figures come from the release run of release 1.0 (commit `ee4a554`,
-runs/release_1.rst), which gave the same figures as the closure run at
-`3800684` (runs/oderzo_signoff_5.rst, runs/fft_engine_route_4.rst): SIGNOFF
-PASS at fft_engine and at the chip, in both modes, with and without the
-release bars, and every project script passing but the listed 1 ms bin. Cell
-counts come from the runs named.
+Figures come from the release run of release 1.1 (commit `689c954`,
+runs/release_2.rst): SIGNOFF PASS at fft_engine, at the chip and at the chip
+with the engineering change, in both modes, with and without the release
+bars, and every project script passing but the listed 1 ms bin. The chip's
+and the change's layouts are byte for byte those of the working build's run
+`oderzo_power_1`, and fft_engine's those of release 1.0. Release 1.0's
+figures are in its own section below. Cell counts come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.401 ns | +1.241 ns | sign-off runs |
-| hold, every corner and mode, 50 ps | slack >= 0 | +0.077 ns | +0.078 ns | sign-off runs |
-| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.135 ns, hold +0.076 ns | own check |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.401 ns | +1.580 ns | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.077 ns | +0.070 ns | sign-off runs |
+| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.400 ns, hold +0.067 ns | own check |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
-| cells, synthesized / placed | | 7,974 / 10,680 | 23,219 / 30,749 | sign-off runs |
+| cells, synthesized / placed | | 7,974 / 10,680 | 22,152 / 28,908 | sign-off runs |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
 | 2 ms bin | 40,000 cycles | | 36,961 | bench bins |
@@ -40,23 +41,28 @@ counts come from the runs named.
 | code transform | | | 12,309 | bench workload |
 | eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | sign-off goals |
 | die area, frozen at RTL freeze | 740,727 / 5,257,749 um2 | 740,726 | 5,257,749 | sign-off goals |
-| utilization of the area left by macros and halos | 56% | 55.8% | 56.7% | own check |
+| utilization of the area left by macros and halos | 56% | 55.8% | 54.9% | own check |
 | signals on Metal1 to Metal5, pad connections on the top metals | | sign-off limit | 24 shapes above Metal5, all on pad connections | sign-off routing, own check |
-| static IR drop | 1.0% / 2.0%, 3% summed | 0.030% | 0.338% (sums 0.294% VDD, 0.363% VSS) | sign-off runs, own check |
-| grid current, DC limit | 100% | 12.1% | 66.9% | own check |
-| power, workload | | 22.59 mW | 43.02 mW | sign-off runs |
+| static IR drop | 1.0% / 2.0%, 3% summed | 0.030% | 0.282% (sums 0.253% VDD, 0.307% VSS) | sign-off runs, own check |
+| grid current, DC limit | 100% | 12.1% | 53.1% | own check |
+| power, workload (chip with fft_engine) | 22.6 mW / 34.0 mW | 22.59 mW | 26.81 mW | sign-off goals |
 | DRC / LVS | clean | clean / clean | clean / clean | sign-off runs |
-| coverage lines / branches | 90% | 100% / 100% | 98.5% / 95.6% | sign-off runs |
-| mutants, all / control | 85% / 70% | 28 of 30 / 19 of 20 (29 of 30 with the check added after the release) | 27 of 30 / 16 of 20 | sign-off runs, runs/mutants.rst |
-| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,419 flops, 2 lockup latches | own scan shift simulation |
-| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.345 ns, 51,402 sites (93,264 um2) | make eco-room |
+| coverage lines / branches | 90% | 100% / 100% | 98.5% / 95.7% | sign-off runs |
+| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | sign-off runs, runs/mutants.rst |
+| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,420 flops, 2 lockup latches | own scan shift simulation |
+| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.063 ns, 41,524 sites (75,341 um2) | make eco-room |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `ee4a554`. Its release run (runs/release_1.rst) cloned
-that commit into an empty folder, ran `RECORD=1 make signoff`, which rebuilt
-both levels and the engineering change to GDS and signed them off, and then
-`signoff run --release` on each:
+Release 1.1 is commit `689c954`, a low-power spin of release 1.0: the chip's
+register banks that hold for most of the workload run on clock gates whose
+enables are their own load conditions (specification, section Clock gating),
+while the function, cycle counts, pins, pad ring, macros and their places,
+outline, clocks and every other limit stay those of release 1.0. fft_engine
+is unchanged (runs/fft_engine_gating_1.rst). Its release run
+(runs/release_2.rst) cloned that commit into an empty folder, ran
+`RECORD=1 make signoff`, which rebuilt both levels and the engineering change
+to GDS and signed them off, and then `signoff run --release` on each:
 
 | level | make signoff | --release |
 |---|---|---|
@@ -64,39 +70,13 @@ both levels and the engineering change to GDS and signed them off, and then
 | oderzo (frozen chip) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | oderzo_eco (with the front-end format change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
 
-The project's own checks all pass but the 1 ms bin (see Open). The release
-run reproduced the closure run's layouts: the DEF and netlists of both levels
-are byte for byte those of `oderzo_signoff_5`, and `runs/signoff.csv` came out
-unchanged. Commits after `ee4a554` change no RTL, constraint or layout script.
-They add records and documents, a testbench check that the release run's
-mutant check called for, and the chip's remaining own checks on the changed
-layout (all passing on the release layouts). `git diff ee4a554 -- rtl
-constraints flow/scripts flow/oderzo flow/fft_engine designs signoff eco/fe_format.patch tools`
-shows no change.
-
-## Release 1.1 (workload power, not yet signed off)
-
-Release 1.1 is a low-power spin of the same chip: the workload power must fall
-from 43.02 mW to 34.0 mW or less, with fft_engine at 22.6 mW or less, while the
-function, cycle counts, pins, pad ring, macros, outline, clocks and every other
-limit stay those of release 1.0. The chip's register banks that hold for most
-of the workload now run on clock gates whose enables are their own load
-conditions (specification, section Clock gating), fft_engine is unchanged
-(runs/fft_engine_gating_1.rst), and the RTL of release 1.1 is frozen at
-`689c954` (runs/rtl_freeze.rst).
-
-Release 1.1 is **not signed off yet**: its release run from a fresh clone of
-`689c954` has not been recorded. The figures below come from the working
-build's run `oderzo_power_1` (runs/oderzo_power_1.rst), whose whole chip
-sign-off passed every check but `record` (its rows in runs/signoff.csv are
-release 1.0's until the release run renews them) and the pending row of the
-then-met power goal, since removed.
-
-| figure | release 1.0 (`ee4a554`) | release 1.1 working build |
+| figure | release 1.0 (`ee4a554`) | release 1.1 (`689c954`) |
 |---|---|---|
 | workload power, chip with fft_engine (goal 34.0 mW) | 43.02 mW | 26.81 mW |
 | the chip without fft_engine | 20.42 mW | 4.22 mW |
+| of which register clock pins / clock tree | 14.16 / 6.06 mW | 2.25 / 1.75 mW |
 | fft_engine (goal 22.6 mW) | 22.59 mW | 22.59 mW (unchanged) |
+| the chip with the engineering change (goal 34.0 mW) | 43.03 mW | 26.82 mW |
 | workload energy, 5.56 ms run | 239 uJ | 149 uJ |
 | setup / hold, worst corner, both modes | +1.241 / +0.078 ns | +1.580 / +0.070 ns |
 | flat timing, setup / hold | +1.135 / +0.076 ns | +1.400 / +0.067 ns |
@@ -111,29 +91,68 @@ The locked testbench passes unchanged, and `make equivalence-release` proves
 each unit of both levels equal to release 1.0's RTL at every output and every
 register but the 19 listed intended changes (tests/equivalence/README.rst).
 The power tables by unit and kind are runs/power_release_1.rst and
-runs/power_oderzo_power_1.rst (`make power-table`).
+runs/power_release_2.rst (`make power-table`); the working build's run
+`oderzo_power_1` (runs/oderzo_power_1.rst) gives the clock tree through the
+gates and where each margin moved. The project's own checks all pass but the
+1 ms bin. `runs/signoff.csv` holds release 1.1's rows since this run.
+
+## Release 1.0
+
+Release 1.0 is commit `ee4a554`. Its release run (runs/release_1.rst) cloned
+that commit into an empty folder, ran `RECORD=1 make signoff`, which rebuilt
+both levels and the engineering change to GDS and signed them off, and then
+`signoff run --release` on each:
+
+| level | make signoff | --release |
+|---|---|---|
+| fft_engine | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| oderzo (frozen chip) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| oderzo_eco (with the front-end format change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
+
+Its main figures (the rest are in runs/release_1.rst and in the release 1.1
+table above): setup +2.401 ns at fft_engine and +1.241 ns at the chip, hold
++0.077 and +0.078 ns, flat timing +1.135 / +0.076 ns, 7,974 and 23,219
+synthesized cells (30,749 placed at the chip), utilization 55.8% and 56.7%,
+IR sums 0.294% / 0.363%, grid current 66.9%, workload power 22.59 mW at
+fft_engine and 43.02 mW at the chip (43.03 mW with the change), coverage
+98.5% / 95.6% and mutants 27 of 30 / 16 of 20 at the chip, 28 of 30 / 19 of 20
+at fft_engine.
+
+The project's own checks all pass but the 1 ms bin (see Open). The release
+run reproduced the closure run's layouts: the DEF and netlists of both levels
+are byte for byte those of `oderzo_signoff_5`, and `runs/signoff.csv` came out
+unchanged. The commits between `ee4a554` and `04203e2`, where release 1.1's
+work began, change no RTL, constraint or layout script. They add records and
+documents, a testbench check that the release run's
+mutant check called for, and the chip's remaining own checks on the changed
+layout (all passing on the release layouts). `git diff ee4a554 04203e2 --
+rtl constraints flow/scripts flow/oderzo flow/fft_engine designs signoff
+eco/fe_format.patch tools` shows no change. Likewise, the commits after `689c954` change only
+records and documents (`flow/README.rst` among them).
 
 ## Engineering change
 
 The second-source front-end format (CONFIG[16] FE_FORMAT) is a patch in
 `eco/` and a scripted stage on the signed-off chip, which `make signoff` runs
-after the frozen levels (runs/oderzo_eco_1.rst). In the release run it
-rebuilt the same change on the rebuilt chip and gave SIGNOFF PASS
-oderzo_eco, 31 checks, at the chip's limits, and SIGNOFF PASS, 32 checks, with the
-release bars (runs/release_1.rst). Both new flops are on scan chain 1.
+after the frozen levels (runs/oderzo_eco_1.rst). For release 1.1 the patch
+was renewed where the gated RTL moved under it and the frozen table's list of
+removed cells renewed from the new start (runs/oderzo_power_1.rst). In
+release 1.1's release run it gave SIGNOFF PASS oderzo_eco, 31 checks, at the
+chip's limits with its power goal, and SIGNOFF PASS, 32 checks, with the release bars
+(runs/release_2.rst). Both new flops are on scan chain 1.
 
-| figure | frozen chip | with the change |
-|---|---|---|
-| setup / hold, worst corner | +1.241 / +0.078 ns | +1.241 / +0.078 ns |
-| setup from the capture read registers into the resampler | +6.725 ns | +5.846 ns |
-| cells added / removed / resized, of 30,749 placed | | 128 / 69 / 0 (0.64%, limit 2%) |
-| outline, pins, pin order, placement of kept cells | | unchanged (frozen check) |
-| DRC / LVS | clean / clean | clean / clean |
-| equivalence | | patched synthesis = patched RTL, changed netlist = patched synthesis |
-| power, workload | 43.02 mW | 43.03 mW |
-| flat timing across both levels, setup / hold | +1.135 / +0.076 ns | +1.135 / +0.076 ns |
-| IR sums VDD / VSS, grid current | 0.294% / 0.363%, 66.9% | 0.294% / 0.363%, 66.9% |
-| scan chains | 1,418-1,419 flops | 1,418-1,420 flops (0.14% apart) |
+| figure | release 1.0 with the change | release 1.1 frozen chip | release 1.1 with the change |
+|---|---|---|---|
+| setup / hold, worst corner | +1.241 / +0.078 ns | +1.580 / +0.070 ns | +1.576 / +0.070 ns |
+| setup from the capture read registers into the resampler | +5.846 ns | | +6.141 ns |
+| cells added / removed / resized | 128 / 69 / 0 of 30,749 (0.64%) | | 92 / 8 / 0 of 28,908 (0.35%, limit 2%) |
+| outline, pins, pin order, placement of kept cells | unchanged | | unchanged (frozen check) |
+| DRC / LVS | clean / clean | clean / clean | clean / clean |
+| equivalence | both steps | | patched synthesis = patched RTL, changed netlist = patched synthesis |
+| power, workload (goal 34.0 mW in release 1.1) | 43.03 mW | 26.81 mW | 26.82 mW |
+| flat timing across both levels, setup / hold | +1.135 / +0.076 ns | +1.400 / +0.067 ns | +1.400 / +0.067 ns |
+| IR sums VDD / VSS, grid current | 0.294% / 0.363%, 66.9% | 0.253% / 0.307%, 53.1% | 0.253% / 0.307%, 53.1% |
+| scan chains | 1,418-1,420 flops | 1,418-1,420 flops | 1,418-1,420 flops (0.14% apart) |
 
 ## RTL freeze
 
@@ -142,7 +161,10 @@ whole pass of `oderzo_signoff_1` and the last changes that it called for; see
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst). From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and CI runs coverage
 beside the mutants. The outline was fixed at the same time from the routed
-cell area at 56% of the area left by macros and halos:
+cell area at 56% of the area left by macros and halos. Release 1.1 left that
+freeze for its workload power goal (design review P1): its RTL is frozen at
+commit `689c954` (tree `rtl/` = `b811777`), the commit that its release run
+builds, with the same outline:
 
 | level | core (um) | die (um) | die_area_um2 |
 |---|---|---|---|
@@ -189,18 +211,17 @@ Closed:
   bonding diagram are in doc/pads.rst and the integration notes in
   doc/integration.rst.
 
-- Release 1.1's power: the chip's register banks run on clock gates derived
-  from their own load conditions; in the working build the chip measures
-  26.81 mW against 34.0 and fft_engine, unchanged, 22.59 mW against 22.6
-  (runs/oderzo_power_1.rst), with the locked testbench unchanged and passing
-  and every unit proved equal to release 1.0's RTL but the listed changes.
+- Release 1.1 (workload power): from a fresh clone of `689c954`, `make
+  signoff` and the release bars give SIGNOFF PASS at fft_engine, the chip and
+  the changed chip (runs/release_2.rst). The chip's register banks run on
+  clock gates derived from their own load conditions; the chip measures
+  26.81 mW against 34.0 (release 1.0: 43.02), the changed chip 26.82 mW, and
+  fft_engine, unchanged, 22.59 mW against 22.6, with the locked testbench
+  unchanged and passing and every unit proved equal to release 1.0's RTL but
+  the listed changes.
 
 Open:
 
-- Release 1.1 is not signed off: its release run (`RECORD=1 make signoff` and
-  the release bars from a fresh clone of `689c954`) has not been recorded, so
-  runs/signoff.csv still holds release 1.0's figures and the working build's
-  chip run fails only its `record` check against them.
 - The release comparison with release 1.0 leaves 19 registers out on purpose
   (pipeline and read registers that now hold while empty), and through them
   about 550 bits that only those registers read (the resampler's NCO, window and
@@ -225,7 +246,7 @@ Open:
   the gap through which its ports enter set its width (see
   runs/rtl_freeze.rst).
 - Global routing reports congestion over the capacity that it keeps (the
-  chip's route stage: 60 in release 1.0, 35 in release 1.1's working build), while detailed routing ends with no violation.
+  chip's route stage: 60 in release 1.0, 35 in release 1.1), while detailed routing ends with no violation.
 - The own grid current check judges a pad cell's pin shapes at the layer's
   least width, far narrower than they are drawn; its figure at the bond pad
   junctions (67%) is therefore pessimistic, and no finer model was made.
@@ -248,9 +269,10 @@ Open:
   guidance for a bench.
 - The kit's antenna deck in a stricter form, in which a diode does not clear a
   net's ratio, was run because the sign-off command's antenna check does not
-  see a partition's pins. It found no marker in the release chip's GDS (42 minutes,
-  once, runs/release_1.rst). It is not part of `make signoff`, and it was not
-  run on a layout with a known antenna error.
+  see a partition's pins. It found no marker in either release's chip GDS
+  (42 and 45 minutes, once each, runs/release_1.rst and runs/release_2.rst).
+  It is not part of `make signoff`, and it was not run on a layout with a
+  known antenna error.
 
 ## Building and testing
 
