@@ -27,7 +27,8 @@ uncertainty_ns = [0.05, 0.3]
 figure = "die_area_um2"
 max = 740727
 
-# Workload power at the typical corner: no more than release 1.0's 22.59 mW
+# Workload power at the typical corner: about 1% over release 1.1's 22.59 mW,
+# since release 1.2 lays the partition out anew with its spare cells
 [[goal]]
 figure = "power_mw"
-max = 22.6
+max = 22.8
