@@ -14,7 +14,7 @@ include tools/sim.mk
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
 STAGES := synth floorplan place reports picture check check-def ci early cts route finish signoff clean
 STAGES += equivalence equivalence-synth equivalence-mutant doc-picture
-STAGES += scan-sim scan-sim-broken equivalence-release
+STAGES += scan-sim scan-sim-broken equivalence-release spare-report
 
 .PHONY: all help
 all: help
@@ -74,6 +74,9 @@ SCAN_OUT_PORT ?= scan_out
 SCAN_CLOCK_ORDER ?=
 PORT_BUFFERS ?= 1
 PLACE_TIMING_REPAIR ?= 1
+# spare clusters: every row site within SPARE_DISTANCE um of one (0: none)
+SPARE_DISTANCE ?= 200
+SPARE_MARGIN ?= 15
 SDC_SYNTH ?=
 AREA_GROWTH ?= 0
 ROUTED_CELL_AREA ?=
@@ -93,7 +96,7 @@ export RTL_FILES RTL_PARAMS SYNTH_BLACKBOXES SYNTH_EFFORT DONT_USE
 export SDC_FUNC SDC_SHIFT SDC_HELPER_DIR SDC_SYNTH
 export FLOORPLAN_TCL GRID_TCL CORE_UTILIZATION AREA_GROWTH ROUTED_CELL_AREA MACRO_HALO CHANNEL_MIN_HEIGHT
 export SCAN_CHAINS SCAN_CLOCK_PORT SCAN_ENABLE_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY
-export SCAN_IN_PORT SCAN_OUT_PORT SCAN_CLOCK_ORDER PORT_BUFFERS PLACE_TIMING_REPAIR
+export SCAN_IN_PORT SCAN_OUT_PORT SCAN_CLOCK_ORDER PORT_BUFFERS PLACE_TIMING_REPAIR SPARE_DISTANCE SPARE_MARGIN
 
 # Stage keys: a hash of the inputs' contents, the settings and the key before.
 # The key file is rewritten only when the hash changes, so make's date test on it
@@ -116,8 +119,8 @@ FLOORPLAN_INPUTS = flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl $(PN
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) | $(AREA_GROWTH) | $(ROUTED_CELL_AREA) | $(MACRO_HALO) | $(CHANNEL_MIN_HEIGHT) | \
 	$(SCAN_CHAINS) | $(MIN_ROUTING_LAYER) | $(MAX_ROUTING_LAYER) | $(shell $(PNR_VERSION) 2>&1 | tail -1)
 
-PLACE_INPUTS = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl $(PNR_COMMON) $(SDC_FUNC) $(KIT_INPUTS)
-PLACE_SETTINGS = $(PLACE_DENSITY) | $(SCAN_CHAINS) | $(SCAN_CLOCK_PORT) | $(SCAN_IN_PORT) | $(SCAN_OUT_PORT) | $(SCAN_CLOCK_ORDER) | $(PORT_BUFFERS) | $(PLACE_TIMING_REPAIR)
+PLACE_INPUTS = flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl $(PNR_COMMON) $(SDC_FUNC) $(KIT_INPUTS)
+PLACE_SETTINGS = $(PLACE_DENSITY) | $(SCAN_CHAINS) | $(SCAN_CLOCK_PORT) | $(SCAN_IN_PORT) | $(SCAN_OUT_PORT) | $(SCAN_CLOCK_ORDER) | $(PORT_BUFFERS) | $(PLACE_TIMING_REPAIR) | $(SPARE_DISTANCE) | $(SPARE_MARGIN)
 
 REPORTS_INPUTS = flow/scripts/report.tcl $(PNR_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(KIT_INPUTS) $(LIB_FAST) $(MACRO_LIBS_FAST)
 PICTURE_INPUTS = flow/scripts/picture.tcl $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -324,6 +327,15 @@ clock-gate-report:
 	@mkdir -p $(dir $(CLOCK_GATE_REPORT))
 	CLOCK_GATE_REPORT=$(CLOCK_GATE_REPORT) $(PNR_RUN) -log $(basename $(CLOCK_GATE_REPORT)).log \
 	  flow/scripts/clock_gates.tcl > /dev/null
+
+# spare clusters of a stage, the final layout unless SPARE_STAGE names another
+SPARE_STAGE ?= 6_final
+SPARE_REPORT ?= $(REPORTS)/$(SPARE_STAGE).spares.rpt
+.PHONY: spare-report
+spare-report:
+	SPARE_REPORT=$(SPARE_REPORT) STAGE=$(SPARE_STAGE) \
+	  $(PNR_RUN) -log $(LOGS)/$(SPARE_STAGE)_spares.log flow/scripts/spare_report.tcl > /dev/null
+	@head -8 $(SPARE_REPORT)
 
 # the routed layout's picture for the documents, small enough to commit
 DOC_PICTURE_RESOLUTION ?= 2.5

@@ -952,3 +952,96 @@ it, so that the patch of about 60 cells stays under 2% of instances.
 corner with the flow's parasitics: the slack of the paths from each of the 64
 read register flops, and the free sites within 100 um of any of them, with fill
 counted as free.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found after
+the masks are made can be wired from them by a change of Metal1 to Metal5 and
+Via1 to Via4 alone. The mix is chosen for common fixes, without regard to any
+known change. A cluster holds fourteen cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kit cell
+     - names
+   * - two inverters
+     - sg13g2_inv_1
+     - ``spare_cNN_inv0``, ``spare_cNN_inv1``
+   * - two NAND2
+     - sg13g2_nand2_1
+     - ``spare_cNN_nand0``, ``spare_cNN_nand1``
+   * - two NOR2
+     - sg13g2_nor2_1
+     - ``spare_cNN_nor0``, ``spare_cNN_nor1``
+   * - one AND2, one OR2
+     - sg13g2_and2_1, sg13g2_or2_1
+     - ``spare_cNN_and``, ``spare_cNN_or``
+   * - one 2:1 multiplexer, one XOR2
+     - sg13g2_mux2_1, sg13g2_xor2_1
+     - ``spare_cNN_mux``, ``spare_cNN_xor``
+   * - two scan flip-flops with asynchronous reset, the design's own type
+     - sg13g2_sdfrbpq_1
+     - ``spare_cNN_flop0``, ``spare_cNN_flop1``
+   * - a tie-low and a tie-high cell
+     - sg13g2_tielo, sg13g2_tiehi
+     - ``spare_cNN_tielo``, ``spare_cNN_tiehi``
+
+A cluster takes 232 um2 from the kit's LEF. Every input is held by the
+cluster's own tie cells: RESET_B high, and every other input low, the flops'
+CLK, D, SCD and SCE included. No output is connected. With their clock pins
+tied, the flops are off the clock tree and draw no clock power, and having no
+output they are not compared by equivalence. The tie nets carry 27 and 2 loads.
+They are constants, which the fan-out limit of 8 does not apply to.
+
+Every row site lies within 200 um (Manhattan) of a cluster's centre, the mean
+of its cells' centres. A change can then reach a cluster from any register with
+a few hundred micrometres of new wire. The clusters come from a coverage
+computation over row samples. A staggered grid of centres, rows of centres
+190 um apart (185 um at the chip) and twice that between centres in a row,
+reaches every point of the plane at that distance, and a centre that falls
+into a macro or its halo moves to the nearest row, along the halo. Each of 32
+offsets of the grid is tried, as is a greedy cover from the samples themselves,
+and centres that no sample needs are dropped. A last pass over every row at
+5 um steps adds a cluster where a site is still more than 195 um away, since
+legalization moves a centre by a few micrometres. The reach is set 10 um
+(15 um at the chip) inside the bound for the samples, which lie 19 um apart
+across the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare area, um2
+     - share of cell area
+     - farthest row site from a centre
+   * - ``fft_engine``
+     - 12
+     - 2,787
+     - 1.8%
+     - 190.1 um
+   * - ``oderzo``
+     - 30
+     - 6,967
+     - 1.3%
+     - 195.7 um
+
+``fft_engine`` needs more clusters than its cell area suggests, because the
+four SRAM channels and the band between them are each more than a cluster's
+reach from the others. The figures are those of the routed layouts, whose
+spare reports under runs/ give the clusters by kind and place.
+
+The placement stage inserts the clusters after the scan chains are stitched
+and the design is repaired, just before detailed placement, and fixes them
+where legalization puts them. Legalization, timing and hold repair, tie
+fan-out repair, the clock tree, routing and fill then work around them, and
+the gates and tie cells are marked dont-touch. The flops are not, because a
+dont-touch flop stops the clock tree builder. The stitcher, the placement
+check's scan item and the scan shift simulation leave ``spare_*`` out by name,
+and still fail on any other flop off the chains. The flow's constraint report
+does not count the spare flops' tied clock pins as unclocked registers.
+The placement check holds each cluster to its mix, its ties and its fixed
+place, and the distance bound at every cell and row site.

@@ -74,6 +74,7 @@ step equivalence_fft_engine make equivalence-fft_engine
 step equivalence_fft_engine_mutant make equivalence-mutant-fft_engine
 step floorplan_check_bad rejects make check-def LEVEL=fft_engine \
   DEF=tests/cases/floorplan_bad/fft_engine.def
+step spares_check_bad tests/spares/check_bad.sh fft_engine build/fft_engine/3_place.def
 step early_fft_engine signoff run signoff/fft_engine.toml \
   --early build/fft_engine/3_place.def --out build/ci/early.fft_engine
 

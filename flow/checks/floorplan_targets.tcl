@@ -490,6 +490,9 @@ if {$chains > 0} {
   set plain 0
   foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* $master]} {
       incr flops
     } elseif {[string match sg13g2_df* $master]} {
@@ -512,6 +515,109 @@ if {$chains > 0} {
   set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
   item scan/balance [expr {$longest > 0 && $spread <= [setting SCAN_BALANCE_PCT]}] \
     [format "chains from %d to %d flops, %.1f%% apart, at most %s%%" $shortest $longest $spread [setting SCAN_BALANCE_PCT]]
+}
+
+# Spare clusters: each holds the mix below, every input on its own tie cells,
+# no output connected, fixed; every standard cell and row site lies within
+# SPARE_DISTANCE (Manhattan) of a cluster's centre.
+set spare_distance [setting SPARE_DISTANCE]
+if {$spare_distance > 0} {
+  set mix {
+    inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
+    nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 and sg13g2_and2_1 or sg13g2_or2_1
+    mux sg13g2_mux2_1 xor sg13g2_xor2_1 flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1
+    tielo sg13g2_tielo tiehi sg13g2_tiehi
+  }
+  set clusters {}
+  set others {}
+  set bad {}
+  foreach inst $cells {
+    if {[regexp {^(spare_c\d+)_(\w+)$} [$inst getName] -> cluster kind]} {
+      dict set clusters $cluster $kind $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+      lappend bad "[$inst getName] is no cluster's"
+    } else {
+      lappend others $inst
+    }
+  }
+  set centres {}
+  dict for {cluster members} $clusters {
+    if {[lsort [dict keys $members]] ne [lsort [dict keys $mix]]} {
+      lappend bad "$cluster holds [lsort [dict keys $members]]"
+      continue
+    }
+    set low [[[dict get $members tielo] findITerm L_LO] getNet]
+    set high [[[dict get $members tiehi] findITerm L_HI] getNet]
+    set sum_x 0
+    set sum_y 0
+    dict for {kind inst} $members {
+      if {[[$inst getMaster] getName] ne [dict get $mix $kind]} {
+        lappend bad "[$inst getName] is a [[$inst getMaster] getName]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        lappend bad "[$inst getName] is [$inst getPlacementStatus]"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+          set tie [expr {$pin eq "RESET_B" ? $high : $low}]
+          if {$net eq "NULL" || $net ne $tie} {
+            lappend bad "[$inst getName]/$pin not on the cluster's tie"
+          }
+        } elseif {$net ne "NULL" && !($kind eq "tielo" && $net eq $low) && !($kind eq "tiehi" && $net eq $high)} {
+          lappend bad "[$inst getName]/$pin drives [$net getName]"
+        }
+      }
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach tie [list $low $high] {
+      if {$tie ne "NULL" && [llength [$tie getITerms]] != 1 + [expr {$tie eq $high ? 2 : 27}]} {
+        lappend bad "tie net [$tie getName] has [llength [$tie getITerms]] pins"
+      }
+    }
+    set count [dict size $members]
+    dict set centres $cluster [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  item spares/clusters [expr {[dict size $clusters] > 0 && ![llength $bad]}] \
+    "[dict size $clusters] clusters of [dict size $mix] cells[expr {[llength $bad] ? "; [join [lrange $bad 0 9] {; }]" : ""}]"
+
+  proc nearest_centre {x y centres} {
+    set best inf
+    dict for {cluster centre} $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$distance < $best} {
+        set best $distance
+      }
+    }
+    return $best
+  }
+  set worst_cell 0
+  set worst_cell_name none
+  foreach inst $others {
+    set box [$inst getBBox]
+    set distance [nearest_centre [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $centres]
+    if {$distance > $worst_cell} {
+      set worst_cell $distance
+      set worst_cell_name [$inst getName]
+    }
+  }
+  set worst_site 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {5 * $dbu}]} {
+      set worst_site [expr {max($worst_site, [nearest_centre $x $y $centres])}]
+    }
+  }
+  item spares/distance [expr {[dict size $centres] > 0 && [um $worst_cell] <= $spare_distance && [um $worst_site] <= $spare_distance}] \
+    [format "nearest cluster at most %.1f um from a cell (%s), %.1f um from a row site (every 5 um), at most %s um" \
+       [um $worst_cell] $worst_cell_name [um $worst_site] $spare_distance]
 }
 
 # the flow's own reports: constraints that match nothing, unconstrained

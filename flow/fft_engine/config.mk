@@ -24,6 +24,8 @@ AREA_GROWTH = 15
 # the routed layout that fft_engine's first whole sign-off run judged, in um2
 ROUTED_CELL_AREA = 153505
 MACRO_HALO = 20
+# spare clusters: the grid at 190 um covers the four SRAM channels with 12
+SPARE_MARGIN = 10
 CHANNEL_MIN_HEIGHT = 250
 
 # four chain segments, scan_in[k] to scan_out[k]

@@ -37,7 +37,17 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_design
 
+# Spare clusters go in after the scan chains and repair, so that neither uses
+# them, and stay fixed where legalization puts them.
+if {$::env(SPARE_DISTANCE) > 0} {
+  source flow/scripts/spares.tcl
+}
 detailed_placement
+foreach inst [$::block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 optimize_mirroring
 check_placement -verbose
 

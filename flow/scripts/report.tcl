@@ -43,6 +43,7 @@ proc timed_by_limit {name} {
 set unconstrained 0
 set gaps 0
 set limited {}
+set spare_clocks {}
 with_output_to_variable text { check_setup -verbose }
 set kind ""
 foreach line [split $text \n] {
@@ -51,6 +52,11 @@ foreach line [split $text \n] {
   }
   set name [string trim $line]
   if {$name eq "" || $kind eq ""} {
+    continue
+  }
+  # spare flops have their clock pins tied low until a change uses them
+  if {[string match {*unclocked register*} $kind] && [regexp {^spare_c\d+_flop\d/CLK$} $name]} {
+    lappend spare_clocks $name
     continue
   }
   if {[string match {*missing set_input_delay*} $kind] || [string match {*unconstrained endpoint*} $kind]} {
@@ -63,6 +69,9 @@ foreach line [split $text \n] {
   if {[string match {*unconstrained endpoint*} $kind]} {
     incr unconstrained
   }
+}
+if {[llength $spare_clocks]} {
+  puts "report: [llength $spare_clocks] spare flop clock pins tied low, not counted"
 }
 if {[llength $limited]} {
   puts "report: timed by a delay limit alone: [join [lsort -unique $limited] {, }]"

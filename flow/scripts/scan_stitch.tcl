@@ -122,9 +122,10 @@ proc q_net {inst} {
   return $net
 }
 
+# spare flops stay off the chains
 set flops {}
 foreach inst [$::block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }

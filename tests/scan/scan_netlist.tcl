@@ -402,13 +402,17 @@ proc netlist::trace_back {module net {prefix ""}} {
   }
 }
 
-# scan flop instance paths of a module, partitions included
+# scan flop instance paths of a module, partitions included; a spare flop
+# whose clock is still on its cluster's tie net is left out by name
 proc netlist::scan_flops {module {prefix ""}} {
   variable modules
   variable instances
   set result {}
   foreach name $modules($module) {
     set master [lindex $instances($module,$name) 0]
+    if {[regexp {^\\?spare_} $name] && [regexp {^\\?spare_c\d+_low} [pin_net $module $name CLK]]} {
+      continue
+    }
     if {[regexp {^sg13g2_sdf} $master]} {
       lappend result "$prefix$name"
     } elseif {[is_design_module $master]} {
