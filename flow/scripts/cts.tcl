@@ -138,8 +138,10 @@ foreach sram_pin $sram_clock_pins {
     error "no clock net [format %.2f $advance] ns ahead of [$leaf getName] with room for [$sram getName]"
   }
   # An SRAM whose clock pin lies SRAM_CLOCK_HOP um or more from the chosen
-  # net's driver gets a buffer for each such stretch, the last beside it, so
-  # that the pin's slew stays that of a short net.
+  # net's driver gets a buffer for each such stretch, the first beside that
+  # driver. The tree's net then takes a short stub, not the long wire, which
+  # on a weak tree buffer slowed every sink behind it (0.9 ns of port skew at
+  # IRQ_N's register), and the pin's slew stays that of a strong driver.
   set driver [driver_of $chosen]
   lassign [[$driver getInst] getLocation] from_x from_y
   lassign [$sram_pin getAvgXY] found to_x to_y
@@ -150,8 +152,8 @@ foreach sram_pin $sram_clock_pins {
   for {set hop 1} {$hop <= $hops} {incr hop} {
     set name "[string map {. _} [$sram getName]]_clock_buffer_$hop"
     set buffer [odb::dbInst_create $::block $master $name]
-    set x [expr {int($from_x + ($to_x - $from_x) * $hop / double($hops))}]
-    set y [expr {int($from_y + ($to_y - $from_y) * $hop / double($hops))}]
+    set x [expr {int($from_x + ($to_x - $from_x) * ($hop - 1) / double($hops))}]
+    set y [expr {int($from_y + ($to_y - $from_y) * ($hop - 1) / double($hops))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set input NULL
