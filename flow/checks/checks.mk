@@ -3,6 +3,8 @@
 # make signoff-scripts-test runs each on a bad input, on which it must fail.
 # A check reads the final layout of each level (fft_engine, then the chip) and
 # each level's sign-off run under build/signoff, and fails while one is missing.
+# make mask-compare compares a metal-only change's GDS with its base, and
+# make mask-compare-test runs it on copies of the base made to pass and fail.
 
 include tools/checks.mk
 
@@ -133,6 +135,47 @@ signoff-scripts-test:
 	expect_fail signal_layers '^FAIL layers/core_net:' \
 	  $(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) signal-layers-level CHECKS_OUT=$(CHECK_TEST) \
 	    SIGNAL_DEF=$(CASES)/signal_layers/oderzo.def MACRO_LEFS="$(IO_LEF) $(call macro_lef,bondpad_70x70)"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Masks of a metal-only change against its base GDS: every layer but Metal1
+# to Metal5 and Via1 to Via4 must be unchanged
+BASE_GDS ?= build/$(CHIP_LEVEL)/6_final.gds
+CHANGED_GDS ?= build/$(CHIP_LEVEL)_metal_eco/6_final.gds
+MASK_COMPARE_THREADS ?= 4
+MASK_COMPARE = $(PYTHON_EXE) flow/checks/mask_compare.py --tech $(KIT_KLAYOUT)/tech/sg13g2.lyt \
+	--stream-map $(KIT_KLAYOUT)/tech/sg13g2.map --threads $(MASK_COMPARE_THREADS)
+
+.PHONY: mask-compare mask-compare-test
+mask-compare:
+	@mkdir -p $(CHECKS_OUT)/$(CHIP_LEVEL)
+	$(MASK_COMPARE) $(BASE_GDS) $(CHANGED_GDS) | tee $(CHECKS_OUT)/$(CHIP_LEVEL)/mask_compare.log
+
+# The comparison on copies of the base GDS, made in the build folder: the base
+# itself and a metal change must pass, the others must fail on the named layer.
+MASK_CASES := $(CHECK_TEST)/mask_compare
+mask-compare-test:
+	@rm -rf $(MASK_CASES) && mkdir -p $(MASK_CASES)
+	$(PYTHON_EXE) tests/cases/mask_compare/make_cases.py $(BASE_GDS) $(MASK_CASES)
+	@passed=0; failed=0; \
+	expect() { \
+	  name=$$1; changed=$$2; want=$$3; pattern=$$4; \
+	  if $(MASK_COMPARE) $(BASE_GDS) $$changed > $(MASK_CASES)/$$name.log 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status = $$want ] && grep -qE "$$pattern" $(MASK_CASES)/$$name.log; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS test/mask_$$name: exit $$status with '$$(grep -m1 -E "$$pattern" $(MASK_CASES)/$$name.log | cut -c1-120)'"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL test/mask_$$name: exit $$status, see $(MASK_CASES)/$$name.log"; \
+	  fi; \
+	}; \
+	expect base $(BASE_GDS) 0 '^[0-9]+ passed, 0 failed$$'; \
+	expect metal_change $(MASK_CASES)/metal_change.gds 0 '^[0-9]+ passed, 0 failed$$'; \
+	expect moved_cell $(MASK_CASES)/moved_cell.gds 1 '^FAIL Activ\.drawing\(1/0\)'; \
+	expect activ_fill $(MASK_CASES)/activ_fill.gds 1 '^FAIL Activ\.filler\(1/22\)'; \
+	expect topmetal1 $(MASK_CASES)/topmetal1.gds 1 '^FAIL TopMetal1\.drawing\(126/0\)'; \
+	expect cell_master $(MASK_CASES)/cell_master.gds 1 '^FAIL GatPoly\.drawing\(5/0\)'; \
+	expect unnamed_layer $(MASK_CASES)/unnamed_layer.gds 1 '^FAIL unnamed\(250/0\)'; \
+	expect truncated $(MASK_CASES)/truncated.gds 1 '^FAIL input: cannot read'; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
