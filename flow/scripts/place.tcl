@@ -37,6 +37,14 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_design
 
+# The scan enable port's own net keeps the one buffer that it has now. Hold
+# repair on the shift paths in a later stage once hung a flop's SCE pin on
+# the port itself, which leaves the port without a buffer.
+set scan_enable_bterm [$::block findBTerm $::env(SCAN_ENABLE_PORT)]
+if {$scan_enable_bterm ne "NULL" && [$scan_enable_bterm getNet] ne "NULL"} {
+  [$scan_enable_bterm getNet] setDoNotTouch 1
+}
+
 # Spare clusters go in after the scan chains and repair, so that neither uses
 # them, and stay fixed where legalization puts them.
 if {$::env(SPARE_DISTANCE) > 0} {

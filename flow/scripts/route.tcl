@@ -20,7 +20,11 @@ proc add_diode {name net x y} {
   set diode [odb::dbInst_create $::block $::diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  # a port's net under dont-touch takes its diode all the same
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 foreach bterm [$::block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
