@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=fe_clock",
       "+test=captures",
-      "+test=interlock"
+      "+test=interlock",
+      "+test=search_time"
     ]
   },
   "spec": "doc/specification.rst",

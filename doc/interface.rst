@@ -117,7 +117,9 @@ CS_N fall after RST_N rises must come at least 100 ns later. Header bits 14:12
 are ignored, and a burst's address wraps from 0xFFF to 0x000.
 
 A write word is taken on the rising edge of its bit 31 and lands in the core
-about 4 core cycles later. A read request leaves the SPI side on the header's
+at the fourth CORE_CLK rise after that edge when the edge comes half a core
+cycle before a CORE_CLK rise. An edge nearer a rise may land one rise earlier
+or later, as the request's synchronizer resolves. A read request leaves the SPI side on the header's
 last bit, and the answer returns after about 10 core cycles, well inside the 8
 dummy bits at 20 MHz. In a burst the next word is requested on the first
 rising edge of each word. MISO is 0 during the header and the dummy bits, in

@@ -487,6 +487,17 @@ the last finished bin from its first capture read to its result write, and
 CODE_CYCLES the length of the last code transform from its first load to its
 last CODE write.
 
+The fill between passes is fixed, so a search's length is exact. CODE_CYCLES
+reads 12,309, and BIN_CYCLES 24,638, 36,961, 51,336 and 65,711 for 1 to 4
+coherent milliseconds. From the clock edge that takes the START write, the
+sequencer reaches satellite 0 after 1 cycle. A satellite without EN takes 1
+cycle, and an enabled one takes CODE_CYCLES + 9 + NBINS x (BIN_CYCLES + 1)
+cycles and sets its valid bit in its last cycle. SEARCH_DONE is set 2 cycles
+after the last satellite, and IRQ_N falls one cycle later. Each host read of
+the assistance window while a satellite reads its assistance words delays the
+search by one cycle. The testbench's ``search_time`` run checks these figures
+over one satellite and over three.
+
 Clocks and crossings
 --------------------
 

@@ -1092,6 +1092,13 @@ module oderzo_tb;
     end
     reg_write(A_IRQ_EN, 32'hFFFF_FFFF);
     expect_reg(A_IRQ_EN, 32'h7, 32'hFFFF_FFFF, "IRQ_EN all ones");
+    // bit 3 of IRQ_EN and IRQ_STATUS is not used
+    reg_write(A_IRQ_EN, 32'h8);
+    reg_write(A_IRQ_STATUS, 32'h8);
+    read_burst(A_IRQ_EN, 2);
+    check_eq("IRQ_EN written with bit 3 alone", rbuf[0], 32'h0);
+    check_eq("IRQ_STATUS written with bit 3", rbuf[1], 32'h0);
+    if (IRQ_N !== 1'b1) fail("IRQ_N low after writes to bit 3 of IRQ_EN and IRQ_STATUS");
     reg_write(A_IRQ_EN, 32'h0);
     reg_write(A_FE_CTRL, 32'hFFFF_FFFE);
     expect_reg(A_FE_CTRL, 32'h0, 32'hFFFF_FFFF, "FE_CTRL upper bits");
@@ -1174,6 +1181,14 @@ module oderzo_tb;
     reg_write(A_IRQ_STATUS, 32'h3);
     expect_reg(A_IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "IRQ_STATUS write 1 to other bits");
     if (IRQ_N !== 1'b0) fail("IRQ_N high before ERROR is cleared");
+    reg_write(A_IRQ_STATUS, 32'h8);
+    expect_reg(A_IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "IRQ_STATUS bit 3 written with ERROR set");
+    reg_write(A_IRQ_EN, 32'h8);
+    #(50.0);
+    if (IRQ_N !== 1'b1) fail("IRQ_N low with ERROR set and only bit 3 of IRQ_EN written");
+    reg_write(A_IRQ_EN, 32'h4);
+    #(50.0);
+    if (IRQ_N !== 1'b0) fail("IRQ_N high with ERROR set and enabled again");
     reg_write(A_IRQ_STATUS, 32'h4);
     expect_reg(A_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS write 1 clears ERROR");
     if (IRQ_N !== 1'b1) fail("IRQ_N low after ERROR cleared");
@@ -1479,6 +1494,150 @@ module oderzo_tb;
     run_case({cases, "/multi_1ms"}, 1'b0, 1'b1, ok);
   endtask
 
+  // Search length. A host write is taken at the fourth CORE_CLK rise after its
+  // last SCLK edge. From that rise a search takes SEARCH_LEAD cycles to reach
+  // satellite 0. A satellite that is not enabled takes SKIPPED_SATELLITE, and an
+  // enabled one SATELLITE_FILL, CODE_CYCLES and, for each bin, BIN_CYCLES and
+  // BIN_FILL, ending with the rise that sets its valid bit. SEARCH_DONE is set
+  // SEARCH_TAIL cycles after the last satellite, and IRQ_N falls at the next rise.
+  localparam int WRITE_TAKEN = 4;
+  localparam int SEARCH_LEAD = 1;
+  localparam int SEARCH_TAIL = 2;
+  localparam int SKIPPED_SATELLITE = 1;
+  localparam int SATELLITE_FILL = 9;
+  localparam int BIN_FILL = 1;
+  localparam int CODE_CYCLES_EXACT = 12_304 + 5;
+  localparam int BIN_1MS_CYCLES_EXACT = 1_024 + 11_280 + 1_024 + 11_280 + 30;
+
+  // rise after the START word's last SCLK edge at which satellite k ends, or
+  // for k = 8 at which SEARCH_DONE is set
+  function automatic int search_rise(input logic [7:0] enables, input int k, input int nbins, input int bin_cycles);
+    int r;
+    r = WRITE_TAKEN + SEARCH_LEAD;
+    for (int s = 0; s <= k && s < 8; s++) r += enables[s] ? SATELLITE_FILL + CODE_CYCLES_EXACT + nbins * (bin_cycles + BIN_FILL) : SKIPPED_SATELLITE;
+    if (k >= 8) r += SEARCH_TAIL;
+    return r;
+  endfunction
+
+  realtime start_edge;
+  int rises;
+  int irq_falls[$];
+  bit counting;
+
+  // The simulator rounds each half period to 1 ps, so timed writes far ahead
+  // are placed from a recent rise with the period as it runs.
+  realtime core_rise_time;
+  real core_period;
+  always @(posedge CORE_CLK) begin
+    core_period = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  // CORE_CLK rises after the START word's last SCLK edge, and the rises at which
+  // IRQ_N falls. IRQ_N is sampled half a cycle after each rise to allow for the
+  // pad.
+  task automatic count_rises();
+    logic irq_last;
+    #(start_edge - $realtime);
+    irq_last = IRQ_N;
+    while (counting) begin
+      @(posedge CORE_CLK);
+      rises++;
+      #(core_ns / 2.0);
+      if (irq_last === 1'b1 && IRQ_N === 1'b0) irq_falls.push_back(rises);
+      irq_last = IRQ_N;
+    end
+  endtask
+
+  // one-word write taken at a given rise of count_rises, its last SCLK rise
+  // half a cycle after rise r - WRITE_TAKEN
+  task automatic write_at_rise(input int r, input logic [11:0] addr, input logic [31:0] data);
+    int lead;
+    realtime t;
+    lead = $rtoi((100.0 + 47.0 * 2.0 * sclk_half + sclk_half) / core_ns) + 1;
+    if (rises > r - WRITE_TAKEN - lead) fail($sformatf("bench: write for rise %0d planned in the past", r));
+    wait (rises >= r - WRITE_TAKEN - lead);
+    t = $realtime + (lead + 0.5) * core_period - (sclk_half + 47.0 * 2.0 * sclk_half);
+    #(t - $realtime);
+    if (rq_pending) fail($sformatf("bench: SPI busy at the write for rise %0d", r));
+    wbuf[0] = data;
+    write_burst(addr, 1);
+  endtask
+
+  // The START word's last SCLK rise is placed half a cycle after a CORE_CLK
+  // rise, so that the crossing takes the same number of cycles every time.
+  task automatic timed_start(input logic [7:0] enables);
+    for (int s = 0; s < 8; s++) case_assist[8 * s][7] = enables[s];
+    for (int i = 0; i < 64; i++) wbuf[i] = case_assist[i];
+    write_burst(A_ASSIST, 64);
+    @(posedge CORE_CLK);
+    start_edge = $realtime + ($ceil((100.0 + 47.0 * 2.0 * sclk_half + sclk_half) / core_ns) + 0.5) * core_period;
+    rises = 0;
+    irq_falls.delete();
+    counting = 1'b1;
+    fork
+      count_rises();
+    join_none
+    #(start_edge - (sclk_half + 47.0 * 2.0 * sclk_half) - $realtime);
+    wbuf[0] = C_START;
+    write_burst(A_CONTROL, 1);
+  endtask
+
+  // wait for the n-th fall of IRQ_N, at most until rise `limit`
+  task automatic wait_irq_fall(input int n, input int limit, input string what);
+    while (irq_falls.size() < n && rises < limit) @(posedge CORE_CLK);
+    if (irq_falls.size() < n) fail($sformatf("%s: IRQ_N does not fall within %0d cycles", what, limit));
+  endtask
+
+  // Core cycles from the START word to IRQ_N falling
+  task automatic timed_search(input logic [7:0] enables, output int cycles);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'h9);
+    expect_reg(A_IRQ_EN, 32'h1, 32'hFFFF_FFFF, "IRQ_EN written with bit 3");
+    timed_start(enables);
+    wait_irq_fall(1, 2_000_000, "timed search");
+    counting = 1'b0;
+    cycles = irq_falls.size() > 0 ? irq_falls[0] : 0;
+    expect_reg(A_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after a timed search");
+    reg_write(A_IRQ_STATUS, 32'h7);
+  endtask
+
+  // twiddles, assistance for all eight satellites and a 1 ms capture of the pattern
+  task automatic timing_setup(input logic [31:0] config_word);
+    int first;
+    power_up();
+    std_twid();
+    write_twid(1'b1);
+    for (int i = 0; i < 64; i++) case_assist[i] = 32'h0;
+    for (int s = 0; s < 8; s++) begin
+      case_assist[8 * s] = 3 * s + 2;
+      case_assist[8 * s + 1] = 32'h1FF_8000;
+      case_assist[8 * s + 2] = 32'h0100_0000 * s;
+      case_assist[8 * s + 3] = 32'h0020_0000;
+    end
+    fe_start();
+    calibrate();
+    reg_write(A_CONFIG, config_word);
+    capture(1, 1'b0, first);
+  endtask
+
+  // exact search length over one satellite and over three, each of two 1 ms bins
+  task automatic run_search_time();
+    int cycles;
+    int want;
+    logic [7:0] runs[2] = '{8'b0000_0100, 8'b0100_1001};
+    timing_setup(32'h10);
+    foreach (runs[r]) begin
+      timed_search(runs[r], cycles);
+      read_burst(A_BIN_CYCLES, 2);
+      check_eq("BIN_CYCLES of a 1 ms bin", rbuf[0], BIN_1MS_CYCLES_EXACT);
+      check_eq("CODE_CYCLES", rbuf[1], CODE_CYCLES_EXACT);
+      want = search_rise(runs[r], 8, 2, BIN_1MS_CYCLES_EXACT) + 1;
+      $display("search of satellites %b: IRQ_N after %0d cycles (expected %0d)", runs[r], cycles, want);
+      if (cycles != want) fail($sformatf("search of satellites %b: IRQ_N fell %0d cycles after the START word, expected %0d", runs[r], cycles, want));
+    end
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -1521,6 +1680,7 @@ module oderzo_tb;
       "captures": run_captures();
       "interlock": run_interlock();
       "multi": run_multi();
+      "search_time": run_search_time();
       default: fail({"unknown test ", test_name});
     endcase
     #(1000.0);
