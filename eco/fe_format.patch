@@ -3,22 +3,22 @@ with I and Q swapped, decoded between the capture read register and the
 resampler. RTL, documents and testbench runs; make eco-src applies it to a copy.
 
 diff --git a/designs/oderzo.json b/designs/oderzo.json
-index 287fc12..5553d6b 100644
+index 1f93dac..1d7dbe6 100644
 --- a/designs/oderzo.json
 +++ b/designs/oderzo.json
-@@ -71,7 +71,9 @@
-       "+test=registers",
+@@ -72,7 +72,9 @@
        "+test=fe_clock",
        "+test=captures",
--      "+test=interlock"
-+      "+test=interlock",
+       "+test=interlock",
+-      "+test=search_time"
++      "+test=search_time",
 +      "+test=fe_format",
 +      "+test=fe_format_latch"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ab004d5..2191c49 100644
+index 00fc403..e48688b 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -31,8 +31,8 @@ Pins
@@ -32,7 +32,7 @@ index ab004d5..2191c49 100644
     * - FE_EN
       - out
       - west
-@@ -143,7 +143,7 @@ ignores writes.
+@@ -145,7 +145,7 @@ ignores writes.
     * - 0x001
       - CONFIG
       - read, write
@@ -41,7 +41,7 @@ index ab004d5..2191c49 100644
     * - 0x002
       - CONTROL
       - write, reads 0
-@@ -231,7 +231,8 @@ Fields
+@@ -233,7 +233,8 @@ Fields
       - 16
       - FE_FORMAT
       - 0
@@ -51,7 +51,7 @@ index ab004d5..2191c49 100644
     * - CONTROL
       - 0
       - START
-@@ -347,6 +348,44 @@ Fields
+@@ -349,6 +350,44 @@ Fields
  
  IRQ_N is low while any bit of IRQ_STATUS that IRQ_EN enables is set.
  
@@ -96,7 +96,7 @@ index ab004d5..2191c49 100644
  Twiddles
  ~~~~~~~~
  
-@@ -464,7 +503,8 @@ Where requests meet
+@@ -466,7 +505,8 @@ Where requests meet
     * - Host read of TWID during a search, or of CAP during a capture or search
       - returns 0, STATUS.WINDOW_REFUSED set
     * - Host write to CONFIG or a scale register during a search
@@ -107,7 +107,7 @@ index ab004d5..2191c49 100644
       - taken; a satellite reads its six words when its turn starts, so the
         write reaches the satellites not yet started (the EN bits are latched at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 375bd23..8bfb3e6 100644
+index 44f87d6..f8d4703 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -37,14 +37,15 @@ Normal operation
@@ -212,7 +212,7 @@ index 375bd23..8bfb3e6 100644
  
  .. list-table::
     :header-rows: 1
-@@ -534,10 +557,11 @@ Resets
+@@ -545,10 +568,11 @@ Resets
     * - soft reset (CONTROL.SOFT_RESET)
       - 4 core cycles, generated inside
       - clears the sequencer and datapath in ``core_clk`` synchronously and stops
@@ -228,7 +228,7 @@ index 375bd23..8bfb3e6 100644
     * - CS_N high
       - one SCLK period between frames
       - holds the SPI bit counter and shift register in reset; the holding
-@@ -939,14 +963,16 @@ the only other bank that holds through its workload (the transform settings, 13
+@@ -951,14 +975,16 @@ the only other bank that holds through its workload (the transform settings, 13
  flops) would save about 0.06 mW, while a second gate made the tree builder split
  the datapath gate's clusters and cost 0.26 mW of clock tree.
  
@@ -426,7 +426,7 @@ index 8f841e0..b493b14 100644
    reg [3:0]  state;
    reg [2:0]  sat;
 diff --git a/tb/oderzo_tb.sv b/tb/oderzo_tb.sv
-index 989314f..7230bc7 100644
+index c1d09ea..eaa5040 100644
 --- a/tb/oderzo_tb.sv
 +++ b/tb/oderzo_tb.sv
 @@ -26,6 +26,7 @@ module oderzo_tb;
@@ -474,8 +474,8 @@ index 989314f..7230bc7 100644
      for (int i = 0; i < 3; i++) begin
        reg_write(A_SCALE_FWD + i, 32'hFFFF_FFFF);
        expect_reg(A_SCALE_FWD + i, 32'h7FF, 32'hFFFF_FFFF, "scale all ones");
-@@ -1479,6 +1482,142 @@ module oderzo_tb;
-     run_case({cases, "/multi_1ms"}, 1'b0, 1'b1, ok);
+@@ -1638,6 +1641,142 @@ module oderzo_tb;
+     end
    endtask
  
 +  // front-end format
@@ -617,10 +617,10 @@ index 989314f..7230bc7 100644
    // watchdog
    initial begin
      real limit_us;
-@@ -1521,6 +1660,8 @@ module oderzo_tb;
-       "captures": run_captures();
+@@ -1681,6 +1820,8 @@ module oderzo_tb;
        "interlock": run_interlock();
        "multi": run_multi();
+       "search_time": run_search_time();
 +      "fe_format": run_fe_format();
 +      "fe_format_latch": run_fe_format_latch();
        default: fail({"unknown test ", test_name});
