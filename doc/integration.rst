@@ -211,6 +211,49 @@ and scan".
 The project simulates a shift through every chain, but it has no test
 patterns, and none are part of the hand-off.
 
+Metal-only fixes
+----------------
+
+Both levels carry spare cells in their base layers, so a fix found after the
+base masks are made can be wired from them by changing Metal1 to Metal5 and
+Via1 to Via4 alone. The specification's section "Spare cells" gives the mix of
+a cluster: two inverters, two NAND2, two NOR2, an AND2, an OR2, a 2:1
+multiplexer, an XOR2 and two scan flops with asynchronous reset, on a tie-low
+and a tie-high cell of their own. fft_engine has 12 clusters and the chip 30,
+and every row site lies within 200 um of a cluster's centre (190.1 and
+195.7 um measured). ``runs/spares_fft_engine.rpt`` and
+``runs/spares_oderzo.rpt`` list each cluster's cells by kind and place.
+
+A fix is made as ``eco/sat_done.patch`` shows for the chip. The patch holds the
+RTL, the testbench and the documents, and ``make metal-eco-src`` applies it to
+a copy. ``make metal-eco`` then works on the signed-off database:
+
+- ``flow/scripts/metal_eco_map.py`` compares the patched synthesis with the
+  layout's netlist, register by register. A changed input is rebuilt from its
+  old net and the new registers where it only grows with them. Otherwise the
+  patched gates are copied. Either way the result is decomposed into the spare
+  mix and given the nearest free spare cells. New registers take spare flops
+  on a clock leaf of their own clock with room under the fan-out limit and the
+  nearest arrival. They join a scan chain between two rising-edge core clock
+  flops. A net at the fan-out limit is buffered by a spare AND2. The plan only
+  connects pins to nets.
+- ``flow/scripts/metal_eco.tcl`` applies the plan, reports the load count and
+  the setup and hold slack of every touched net at both corners in both modes
+  before routing, and routes only the nets whose pins changed. Antenna repair
+  bridges a wire on a higher metal and adds no diode. The stage stops if any
+  cell was added, removed, moved or resized.
+- The chip's own finish and GDS rules then run on the result, and the final
+  netlist is compared with the patched synthesis once more.
+
+``make metal-eco-equivalence`` proves the patched synthesis equal to the
+patched RTL and the changed layout's netlist equal to the patched synthesis.
+``make signoff-metal-eco`` runs the sign-off, whose frozen check holds the base
+layers, the placement, the ports, pins and outline, and TopMetal1, TopMetal2,
+TopVia1 and TopVia2 to the signed-off chip. It reads the database, so ``make
+mask-compare`` compares the two GDS files on every layer but Metal1 to Metal5
+and Via1 to Via4, their fill included, and fails on any difference. The
+masks that such a fix changes are Metal1 to Metal5 and Via1 to Via4.
+
 Hand-off files
 --------------
 

@@ -8,13 +8,15 @@ ECO_LEVEL := oderzo
 ECO_SOURCE := build/eco/src
 ECO_SYNTH := build/eco
 ECO_START := build/$(ECO_LEVEL)
-ECO_RESULT := build/$(ECO_LEVEL)_eco
+# the change's name: its build folder, sign-off configuration and outputs
+ECO_NAME ?= $(ECO_LEVEL)_eco
+ECO_RESULT := build/$(ECO_NAME)
 
 ECO_TARGETS := eco-src eco-synth eco eco-equivalence
 ECO_TARGETS += eco-design signoff-eco scan-sim-eco signal-layers-eco utilization-eco
 ECO_CHIP_CHECKS := flat-timing-eco ir-drop-eco grid-current-eco reset-x-eco
 .PHONY: $(ECO_TARGETS) $(ECO_CHIP_CHECKS)
-ECO_CHECKS_OUT := build/checks/$(ECO_LEVEL)_eco
+ECO_CHECKS_OUT := build/checks/$(ECO_NAME)
 
 ifndef LEVEL
 
@@ -28,7 +30,7 @@ flat-timing-eco:
 
 ir-drop-eco:
 	$(CHECK_PYTHON) flow/checks/ir_drop.py $(IR_DROP_LIMIT_PCT) \
-	  $(foreach level,$(PARTITION_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)) $(ECO_LEVEL)_eco=$(SIGNOFF_OUT)/$(ECO_LEVEL)_eco
+	  $(foreach level,$(PARTITION_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)) $(ECO_NAME)=$(SIGNOFF_OUT)/$(ECO_NAME)
 
 grid-current-eco:
 	@status=0; \
@@ -38,7 +40,7 @@ grid-current-eco:
 	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) CHECKS_OUT=$(ECO_CHECKS_OUT) grid-shapes-level || status=1; \
 	$(CHECK_PYTHON) flow/checks/grid_current.py $(TECH_LEF) \
 	  $(foreach level,$(PARTITION_LEVELS),$(level) $(ECO_CHECKS_OUT)/$(level)/grid_shapes.txt $(SIGNOFF_OUT)/$(level)/ir) \
-	  $(ECO_LEVEL)_eco $(ECO_CHECKS_OUT)/$(ECO_LEVEL)/grid_shapes.txt $(SIGNOFF_OUT)/$(ECO_LEVEL)_eco/ir \
+	  $(ECO_NAME) $(ECO_CHECKS_OUT)/$(ECO_LEVEL)/grid_shapes.txt $(SIGNOFF_OUT)/$(ECO_NAME)/ir \
 	  || status=1; \
 	exit $$status
 
@@ -93,6 +95,8 @@ ECO_INPUTS = flow/scripts/eco_cones.py flow/scripts/eco.tcl $(ECO_SYNTH)/1_synth
 ECO_SETTINGS = $(ROUTE_SETTINGS) | $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_CHANGE_LIMIT_PCT) | \
 	$(SCAN_IN_PORT) | $(SCAN_OUT_PORT) | $(SCAN_BALANCE_PCT) | $(CTS_CLUSTER_SIZE)
 
+# its own stage only; a change of another name brings its own
+ifeq ($(ECO_NAME),$(ECO_LEVEL)_eco)
 $(ECO_RESULT)/5_route.key: FORCE | eco-synth
 	$(call write_key,$(ECO_INPUTS),$(ECO_SETTINGS),$(ECO_START)/6_final.key)
 
@@ -103,6 +107,7 @@ $(ECO_RESULT)/5_route.odb: $(ECO_RESULT)/5_route.key
 	  $(ECO_RESULT)/reports/5_eco.cones.rpt 2>&1 | tee $(ECO_RESULT)/logs/5_eco_cones.log
 	BUILD=$(ECO_RESULT) ECO_START=$(ECO_START) ECO_PATCH_FILE=$(ECO_RESULT)/5_eco.patch \
 	  $(PNR_ROUTE_RUN) -log $(ECO_RESULT)/logs/5_eco.log flow/scripts/eco.tcl > /dev/null
+endif
 
 # final database, parasitics, timing and GDS by the chip's rules, in the
 # change's build folder; then the final netlist once more against the patched
@@ -143,7 +148,7 @@ eco-equivalence: $(ECO_RESULT)/5_route.odb
 # Sign-off reads a design's files from the project's root, so the copy's
 # description is written again with its RTL, bench and specification paths
 # in the copy. The bench's case files stay where they are.
-ECO_DESIGN := $(ECO_SYNTH)/$(ECO_LEVEL)_eco.json
+ECO_DESIGN := $(ECO_SYNTH)/$(ECO_NAME).json
 
 eco-design:
 	@test -r $(ECO_SOURCE)/designs/$(ECO_LEVEL).json || { echo "eco-design: no patched copy, run make eco-src"; exit 1; }
@@ -159,13 +164,13 @@ eco-design:
 # whole sign-off of the changed layout; RECORD=1 renews its own row in
 # runs/signoff.csv
 signoff-eco: eco-design
-	$(SIGNOFF) run signoff/$(ECO_LEVEL)_eco.toml --out build/signoff/$(ECO_LEVEL)_eco -j 8 $(if $(filter 1,$(RECORD)),--record)
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --out build/signoff/$(ECO_NAME) -j 8 $(if $(filter 1,$(RECORD)),--record)
 
 # the project's own checks on the changed layout, with outputs of their own
 scan-sim-eco:
-	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) SCAN_OUT_DIR=build/scan/$(ECO_LEVEL)_eco scan-sim
+	$(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) SCAN_OUT_DIR=build/scan/$(ECO_NAME) scan-sim
 
-ECO_CHECKS = $(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) CHECKS_OUT=build/checks/$(ECO_LEVEL)_eco
+ECO_CHECKS = $(MAKE) --no-print-directory LEVEL=$(ECO_LEVEL) BUILD=$(ECO_RESULT) CHECKS_OUT=build/checks/$(ECO_NAME)
 
 signal-layers-eco:
 	$(ECO_CHECKS) signal-layers-level

@@ -6,7 +6,7 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f Makefile -f $(HANDOFF_MK)
 
 ifndef LEVEL
 
-HANDOFF_LEVELS ?= oderzo oderzo_eco fft_engine
+HANDOFF_LEVELS ?= oderzo oderzo_eco oderzo_metal_eco fft_engine
 HANDOFF_OUT := build/handoff
 HANDOFF_CORNERS := slow typ fast
 
@@ -14,6 +14,12 @@ HANDOFF_CORNERS := slow typ fast
 # chip's settings and constraints.
 HANDOFF_FLOW_oderzo_eco := oderzo
 HANDOFF_HINT_oderzo_eco := finish the ECO chip into build/oderzo_eco first
+HANDOFF_FLOW_oderzo_metal_eco := oderzo
+HANDOFF_HINT_oderzo_metal_eco := run make metal-eco and make mask-compare first
+
+# A metal-only change also hands off its changed masks, from the mask
+# comparison against its base, which must have passed.
+HANDOFF_MASKS_oderzo_metal_eco := build/checks/oderzo/mask_compare.log
 
 # a name's flow level, and a setting from its config.mk
 handoff_flow = $(or $(HANDOFF_FLOW_$(1)),$(1))
@@ -64,9 +70,19 @@ endef
 # $(1) name, $(2) top, $(3) views folder, $(4) flow level
 define handoff_level
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT)/$(1)/$(2).,gds lef v func.sdc shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),$(corner).lib $(corner).spef) $(if $(HANDOFF_MASKS_$(1)),masks.txt))
 HANDOFF_SOURCES_$(1) := $(addprefix build/$(1)/6_final.,odb gds v $(addsuffix .spef,$(HANDOFF_CORNERS))) \
-  $(if $(HANDOFF_OWN_VIEWS_$(1)),,$(addprefix $(3)/$(2).,lef $(addsuffix .lib,$(HANDOFF_CORNERS))))
+  $(if $(HANDOFF_OWN_VIEWS_$(1)),,$(addprefix $(3)/$(2).,lef $(addsuffix .lib,$(HANDOFF_CORNERS)))) \
+  $(HANDOFF_MASKS_$(1))
+
+$(HANDOFF_OUT)/$(1)/$(2).masks.txt: $(HANDOFF_MASKS_$(1))
+	@mkdir -p $$(@D)
+	@tail -1 $$< | grep -qE '^[0-9]+ passed, 0 failed$$$$' || { echo "handoff: $$< did not pass" >&2; exit 1; }
+	@{ echo "# masks of a metal-only change against its base, from $$<"; \
+	   echo "# layers that may change, with their shape counts; a count that moved marks a changed mask"; \
+	   sed -n 's/^N\/A  *//p' $$<; \
+	   echo "# every other layer: the same in both files"; \
+	   tail -1 $$<; } > $$@
 
 $$(HANDOFF_SOURCES_$(1)):
 	@echo "handoff: $$@ is missing: $(call handoff_hint,$(1))" >&2; exit 1
