@@ -206,6 +206,9 @@ ignores writes.
 Fields
 ~~~~~~
 
+A bit that no field below names reads 0, and writes to it are ignored, as for
+bits 31:3 of IRQ_EN and IRQ_STATUS.
+
 .. list-table::
    :header-rows: 1
 

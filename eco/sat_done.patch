@@ -19,7 +19,16 @@ diff --git a/designs/oderzo.json b/designs/oderzo.json
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -326,6 +326,11 @@
+@@ -207,7 +207,7 @@
+ ~~~~~~
+ 
+ A bit that no field below names reads 0, and writes to it are ignored, as for
+-bits 31:3 of IRQ_EN and IRQ_STATUS.
++bits 31:4 of IRQ_EN and IRQ_STATUS.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -329,6 +329,11 @@
       - ERROR
       - 0
       - a capture, start or window access was refused
@@ -31,7 +40,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - SCALE_FWD
       - 10:0
       - stage bits
-@@ -347,7 +352,19 @@
+@@ -350,7 +355,19 @@
       - 0
       - drives the FE_EN pin
  
