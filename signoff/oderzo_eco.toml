@@ -265,10 +265,10 @@ reason = "a chain that starts on fe_clk or sclk registers passes through its loc
 start = "build/oderzo/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_22957_", "_22969_", "_22981_", "_22985_",
-  "_33510_", "_33511_", "_33512_", "_33513_"
+  "_22531_", "_22587_", "_22591_",
+  "_33325_", "_33327_", "_33328_"
 ]
-reason = "the change gives the resampler's word registers and one read-back bit new input cones, and removes the gates of their old cones that nothing reads any more. The names are those of the change on release 1.1's layout of oderzo_power_1 (reports/5_eco.changes.rpt), and must be renewed when the change is rebuilt on another start"
+reason = "the change gives the resampler's word registers and one read-back bit new input cones, and removes the gates of their old cones that nothing reads any more. The names are those of the change on release 1.2's layout with spare cells (reports/5_eco.changes.rpt), and must be renewed when the change is rebuilt on another start"
 
 # The change must stay under 2% of the start's placed cells, fill aside. The
 # start's count is the final count less the added cells plus the removed ones.
