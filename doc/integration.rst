@@ -221,7 +221,7 @@ a cluster: two inverters, two NAND2, two NOR2, an AND2, an OR2, a 2:1
 multiplexer, an XOR2 and two scan flops with asynchronous reset, on a tie-low
 and a tie-high cell of their own. fft_engine has 12 clusters and the chip 30,
 and every row site lies within 200 um of a cluster's centre (190.1 and
-195.7 um measured). ``runs/spares_fft_engine.rpt`` and
+195.2 um measured). ``runs/spares_fft_engine.rpt`` and
 ``runs/spares_oderzo.rpt`` list each cluster's cells by kind and place.
 
 A fix is made as ``eco/sat_done.patch`` shows for the chip. The patch holds the

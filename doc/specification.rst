@@ -1038,7 +1038,7 @@ across the rows.
      - 30
      - 6,967
      - 1.3%
-     - 195.7 um
+     - 195.2 um
 
 ``fft_engine`` needs more clusters than its cell area suggests, because the
 four SRAM channels and the band between them are each more than a cluster's

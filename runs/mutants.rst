@@ -111,3 +111,22 @@ bank whose registers keep a narrower condition, or on a pipeline or read bank,
 restores release 1.0's clocking and changes no output. The sign-off replaces
 such a mutant when its proof shows no output change, and otherwise it would
 survive. None was drawn in this run.
+
+Release 1.2's testbench
+-----------------------
+
+The testbench is no longer locked in release 1.2. Its new ``search_time`` run
+checks the exact number of cycles from the START write to IRQ_N over one
+satellite and over three (specification, section Sequencer and cycle budget).
+The sequencer mutant above ends each satellite after the first two cycles
+later, and applied by hand to a scratch copy it fails that run (184,805
+cycles against 184,801 over three satellites) while the other runs pass.
+
+The working build's sign-off of the chip with spares (``oderzo_spares_1``),
+whose RTL is release 1.1's, drew the same mutants as release 1.1's release run:
+28 of 30 and now 18 of 20 are caught, one proved equivalent. The sequencer
+mutant (control mutant 106, the case label's bit 0 inverted for ``word``) is
+caught. The four survivors are those listed above: the ``fe_sampler``
+counter, the twiddle output register, the resampler load valid and the
+sequencer bin bit 0. fft_engine caught 29 of 30 and 19 of 20, its survivors
+the stream flag and the bank 3 read enable, as in release 1.0.
