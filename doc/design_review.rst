@@ -6,7 +6,8 @@ working concrete cases through it. Each finding below has its failing case,
 its severity, the fix in the plan (or the reason there is none) and the test
 or run that covers it. A second review of the plan added the cases S1 to S3, and the review of
 release 1.1's plan (workload power at the same function, cycles, timing and
-outline) added P1 to P4.
+outline) added P1 to P4. The review of release 1.2's plan (spare cells and a
+metal-only change) added M1 to M5.
 The last column says what has been run so far, and what has not.
 
 .. list-table::
@@ -176,3 +177,72 @@ The last column says what has been run so far, and what has not.
        chip's top prove equal with 19 registers left out, and about 550 bits
        that only those registers read go unproved. It fails on a gated copy
        with one enable term dropped.
+   * - M1
+     - fft_engine's goal of 22.6 mW was set against release 1.0's layout at
+       22.59 mW. Spares mean a new placement, tree and hold repair, and
+       earlier route runs moved its power by 0.04 mW at the same function,
+       so a rebuild at 22.63 mW would fail for no fault of the spares.
+     - major
+     - fft_engine's goal for release 1.2 is 22.8 mW, about 1% over
+       release 1.1; the chip's stays 34.0 mW.
+     - The working build's sign-off of fft_engine with its 12 clusters
+       (``oderzo_spares_1``): 22.69 mW against 22.8, SIGNOFF PASS. The release run's
+       figure is not yet recorded.
+   * - M2
+     - The stitcher takes every scan flop of the design's type right after
+       global placement, so spares inserted before it are stitched with a
+       tied clock, and spares inserted after it fail the scan check's rule of
+       no flop off the chains.
+     - major
+     - Spares go in after stitching and repair, just before detailed
+       placement. The stitcher, the placement check and the scan shift
+       simulation leave ``spare_*`` out by name, and still fail on any other
+       flop off the chains.
+     - The placement stage in CI with the placement check, which holds each
+       cluster's mix and the distance bound. ``tests/spares/check_bad.sh``
+       in CI (fft_engine) and in ``make signoff`` (chip): the check fails on
+       a cluster without its XOR, a moved cluster, a spare output in use and
+       a scan flop that is no spare left off the chains, and passes on the
+       placed layout. The scan shift simulation passes at both levels.
+   * - M3
+     - The register file sits beside the SPI's ``sclk`` flops, so the nearest
+       chain flop of a new flop may be an ``sclk`` or falling-edge flop, and a
+       metal-only change cannot add the lockup latch that such a join needs.
+     - major
+     - A new flop joins a chain only between two rising-edge flops of the
+       core clock, neither a synchronizer stage, with shift-mode hold at the
+       fast corner reported before routing, or stays off the chains and is
+       listed.
+     - ``make metal-eco``: both new flops join chain 2, each between two
+       rising-edge ``core_clk`` flops of the sequencer, register file or
+       result file, with hold of +0.117 ns or more at the fast corner in both
+       modes on estimated wires before routing; the scan shift simulation and sign-off's shift-mode timing on
+       the changed layout (``oderzo_spares_1``).
+   * - M4
+     - A cluster of the planned mix takes about 243 um2, not 200; at a 150 um
+       bound about 42 clusters (2%) were needed at the chip, and a grid point
+       inside a macro halo leaves sites up to 225 um from a cluster.
+     - minor
+     - The bound is 200 um, clusters are added along halos where a grid
+       point is lost, and the count comes from a coverage computation.
+     - ``make spare-report`` on both routed levels (``runs/spares_*.rpt``):
+       12 clusters in fft_engine and 30 at the chip, 232 um2 each from the
+       kit's LEF, 1.8% and 1.3% of the cell area, farthest row site 190.1
+       and 195.2 um from a cluster's centre. fft_engine needs more than the
+       plan's 8 because its four SRAM channels lie more than a reach apart.
+   * - M5
+     - The kit's Liberty limits fan-out to 8 and the trees were built with
+       leaves of 8, so a new load on a full clock leaf, the reset, the scan
+       enable or a data net fails the electrical check, and tapping a clock
+       one level higher cuts the hold margin.
+     - minor
+     - The change's plan taps each net by load count, the nearest net of the
+       same function with room first, a clock leaf of the same root with
+       room and the nearest arrival, and buffers a full net with a spare
+       AND2. Fan-out and two-corner hold of every touched net are reported
+       before routing.
+     - ``make metal-eco`` (``reports/5_metal_eco.touched.rpt``): every
+       touched net at 8 loads or fewer, no buffer needed; clock leaves with 5
+       and 4 sinks whose arrival is within 12 ps of the new flops' partners at
+       the fast corner. Sign-off's electrical and slack checks on the changed
+       layout (``oderzo_spares_1``).

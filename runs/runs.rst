@@ -303,3 +303,15 @@ its record.
      - 0
      - 153,877, 511,610, 512,590
      - 56.3%, 54.9%, 55.0%
+   * - ``oderzo_spares_1`` (release 1.2's spare cells in the working build:
+       both levels rebuilt from placement, signed off, and the metal-only
+       change on the chip)
+     - fft_engine, oderzo, oderzo_metal_eco
+     - finish (GDS), sign-off
+     - +2.484, +1.413, +1.411
+     - 0
+     - +0.068, +0.077, +0.077
+     - 331, 71, not measured (incremental global route)
+     - 0
+     - 156,585, 518,563, 518,563
+     - 56.8%, 55.7%, 55.7%

@@ -8,7 +8,7 @@ file that a host reads over SPI. The chip level `oderzo` holds the 48-pad ring,
 eleven SRAMs and the core; the 2048-point FFT, `fft_engine`, is hardened as a
 partition of its own.
 
-![The routed chip with release 1.1's clock gates (run oderzo_power_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
+![The routed chip with release 1.2's spare cells (working-build run oderzo_spares_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the host
 interface [doc/interface.rst](doc/interface.rst), the review table
@@ -51,6 +51,26 @@ figures are in its own section below. Cell counts come from the runs named.
 | mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | sign-off runs, runs/mutants.rst |
 | scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,420 flops, 2 lockup latches | own scan shift simulation |
 | room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.063 ns, 41,524 sites (75,341 um2) | make eco-room |
+
+## Release 1.2 (in progress, not released)
+
+Release 1.2 adds spare cells to the base layers of both levels and a
+per-satellite interrupt (IRQ_STATUS[3] SAT_DONE) as a metal-only change on the
+chip (specification, section Spare cells; doc/integration.rst, section
+Metal-only fixes). The base RTL stays release 1.1's. Its release run from a
+clean checkout has not been made yet, so release 1.2 is not signed off; the
+targets table above stays release 1.1's. The working build's run
+(runs/oderzo_spares_1.rst, at commit `5c25686` with the records that follow
+it) gives:
+
+| figure | release 1.1 | release 1.2, working build |
+|---|---|---|
+| verdicts | SIGNOFF PASS at all three | SIGNOFF PASS fft_engine (29), oderzo (30) and the metal-only change oderzo_metal_eco (31, frozen base layers and top metals); front-end format change rebuilt and proved, its sign-off in the record |
+| spare clusters (fft_engine / chip) | none | 12 / 30, 1.8% / 1.3% of cell area, every row site within 190.1 / 195.2 um |
+| setup / hold, fft_engine | +2.401 / +0.077 ns | +2.536 / +0.067 ns |
+| setup / hold, chip | +1.580 / +0.070 ns | +1.618 / +0.076 ns |
+| power, fft_engine (goal 22.8 mW) / chip (goal 34.0 mW) | 22.59 / 26.81 mW | 22.69 / 26.95 mW |
+| metal-only change | | 15 spare gates and 2 spare flops, no cell changed, masks equal but Metal1-5 and Via1-4, both equivalence steps EQUIVALENT, 26.96 mW, setup / hold +1.618 / +0.076 ns |
 
 ## Release 1.1
 
@@ -211,6 +231,14 @@ Closed:
   bonding diagram are in doc/pads.rst and the integration notes in
   doc/integration.rst.
 
+- The mutant of the gated RTL that release 1.1's locked testbench let survive
+  (the sequencer's assistance word counter cleared in the wrong state) is
+  caught by the testbench's `search_time` run, which checks the search's
+  exact cycle count (runs/mutants.rst).
+- Spare cells at both levels, and the per-satellite interrupt put on the chip
+  as a metal-only change on them (runs/oderzo_spares_1.rst); see the Release
+  1.2 section for what is still open.
+
 - Release 1.1 (workload power): from a fresh clone of `689c954`, `make
   signoff` and the release bars give SIGNOFF PASS at fft_engine, the chip and
   the changed chip (runs/release_2.rst). The chip's register banks run on
@@ -227,10 +255,14 @@ Open:
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- One mutant of the gated RTL survives that no test of the locked testbench
-  can catch: the sequencer's assistance word counter cleared in the wrong state,
-  which reads the words in another order with the same values and ends the
-  search two cycles later per satellite (runs/mutants.rst).
+- Release 1.2 is not released: its release run from a clean checkout, the
+  front-end format change's sign-off on the chip with spares and the power
+  table of all four layouts have not been made. `make handoff` built the four
+  layouts' views in the working build only. The plan's buffering of a net at the
+  fan-out limit by a spare AND2 did not run on this change, and no case
+  exercises it.
+- The chip bench's runs take 56 s in all against the 40 s guidance, and with a
+  patch's two runs the bench is at the design check's limit of 12 runs.
 - A second clock gate in fft_engine made the tree builder split the datapath
   gate's clusters and raised the partition's power by 0.24 mW
   (runs/fft_engine_gating_1.rst); fft_engine was left as in release 1.0. Of the
@@ -246,7 +278,8 @@ Open:
   the gap through which its ports enter set its width (see
   runs/rtl_freeze.rst).
 - Global routing reports congestion over the capacity that it keeps (the
-  chip's route stage: 60 in release 1.0, 35 in release 1.1), while detailed routing ends with no violation.
+  chip's route stage: 60 in release 1.0, 35 in release 1.1, 71 with the
+  spares of release 1.2), while detailed routing ends with no violation.
 - The own grid current check judges a pad cell's pin shapes at the layer's
   least width, far narrower than they are drawn; its figure at the bond pad
   junctions (67%) is therefore pessimistic, and no finer model was made.
@@ -265,8 +298,6 @@ Open:
   data are 0 while their valid bits are low, which let one mutant survive in
   the release run; the check was added after the release commit (29 of 30
   caught; runs/mutants.rst).
-- The chip bench's runs on the patched RTL take 38.6 to 48 s, at the 40 s
-  guidance for a bench.
 - The kit's antenna deck in a stricter form, in which a diode does not clear a
   net's ratio, was run because the sign-off command's antenna check does not
   see a partition's pins. It found no marker in either release's chip GDS
@@ -279,11 +310,12 @@ Open:
 The landing test is `make test` (it runs `tests/ci.sh`): the reference model
 and its R1 bank proof, the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the flow of `fft_engine` through placement with
-its floorplan check, the equivalence of that netlist with the RTL, the early
+its floorplan and spare cell checks and their bad cases, the equivalence of
+that netlist with the RTL, the early
 sign-off of both levels, the scan shift check's lockup latch case and the SRAM
-pin reset rule. `make signoff` rebuilds both levels to GDS, puts the engineering change on
-the rebuilt chip, and runs the sign-off command on all three and the project's
-own checks; `RECORD=1 make signoff` also renews each row in runs/signoff.csv
+pin reset rule. `make signoff` rebuilds both levels to GDS, puts the engineering change and
+the metal-only change on the rebuilt chip, and runs the sign-off command on all
+four, the mask comparison and the project's own checks; `RECORD=1 make signoff` also renews each row in runs/signoff.csv
 (see [flow/README.rst](flow/README.rst) and
 [flow/checks/README.rst](flow/checks/README.rst)). Each view can be built on
 its own:
@@ -293,7 +325,9 @@ its own:
 | fft_engine to GDS, with its timing models and LEF | `make finish-fft_engine` | build/fft_engine/6_final.*, views/ |
 | the frozen chip to GDS, with seal ring and fill | `make finish-oderzo` (after fft_engine) | build/oderzo/6_final.* |
 | the chip with the front-end format change | `make eco`, then `make eco-equivalence` | build/oderzo_eco/6_final.* |
-| hand-off views of all three: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | `make handoff` (after the three above) | build/handoff/NAME/ with a MANIFEST |
+| the chip with the metal-only change on spare cells | `make metal-eco`, then `make metal-eco-equivalence` and `make mask-compare` | build/oderzo_metal_eco/6_final.* |
+| spare clusters of a level, by kind and place | `make spare-report-fft_engine`, `make spare-report-oderzo` | build/LEVEL/reports/6_final.spares.rpt |
+| hand-off views of all four: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the metal-only change's changed masks | `make handoff` (after the four above) | build/handoff/NAME/ with a MANIFEST |
 | bonding diagram | `make bonding-diagram` | doc/images/bonding.png |
 | room for a change at the capture read registers | `make eco-room LEVEL=oderzo` | build/checks |
 
