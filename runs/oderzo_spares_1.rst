@@ -40,8 +40,8 @@ Verdicts
     SIGNOFF PASS oderzo_metal_eco: 31 passed; not applicable: rebuilt, faults, record
 
 All three ran with ``RECORD=1``, so runs/signoff.csv holds their figures. The
-front-end format change was rebuilt and proved; its sign-off is given at the
-end of this record.
+front-end format change was rebuilt and proved; its sign-off is in the
+section on it below.
 
 Spare cells
 -----------

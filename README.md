@@ -65,7 +65,7 @@ it) gives:
 
 | figure | release 1.1 | release 1.2, working build |
 |---|---|---|
-| verdicts | SIGNOFF PASS at all three | SIGNOFF PASS fft_engine (29), oderzo (30) and the metal-only change oderzo_metal_eco (31, frozen base layers and top metals); front-end format change rebuilt and proved, its sign-off in the record |
+| verdicts | SIGNOFF PASS at all three | SIGNOFF PASS fft_engine (29), oderzo (30) and the metal-only change oderzo_metal_eco (31, frozen base layers and top metals); front-end format change rebuilt and proved, its sign-off not yet run |
 | spare clusters (fft_engine / chip) | none | 12 / 30, 1.8% / 1.3% of cell area, every row site within 190.1 / 195.2 um |
 | setup / hold, fft_engine | +2.401 / +0.077 ns | +2.536 / +0.067 ns |
 | setup / hold, chip | +1.580 / +0.070 ns | +1.618 / +0.076 ns |
