@@ -38,10 +38,10 @@ Verdicts
     SIGNOFF PASS oderzo: 30 passed; not applicable: frozen, rebuilt, faults, record
 
     SIGNOFF PASS oderzo_metal_eco: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS oderzo_eco: 31 passed; not applicable: rebuilt, faults, record
 
-All three ran with ``RECORD=1``, so runs/signoff.csv holds their figures. The
-front-end format change was rebuilt and proved; its sign-off is in the
-section on it below.
+All four ran with ``RECORD=1``, so runs/signoff.csv holds their figures. The
+front-end format change's figures are in the section on it below.
 
 Spare cells
 -----------
@@ -209,8 +209,15 @@ The front-end format change
 
 ``make eco`` on this run's chip: 87 cells added, 6 removed, 0 resized of 29,249
 (0.32%), decode setup +6.035 ns, both equivalence steps EQUIVALENT. The frozen
-table's list of removed cells was renewed from this start. Its sign-off was not
-run in this session.
+table's list of removed cells was renewed from this start. ``RECORD=1 make
+signoff-eco``::
+
+    SIGNOFF PASS oderzo_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Setup +1.617 ns, hold +0.076 ns, 26.961 mW against 34.0, 265 nets rerouted.
+Its own checks pass: flat timing +1.412 / +0.068 ns, utilization 55.8%, IR
+sums 0.264% / 0.304%, grid current 53.5%, scan shift, signal layers and the
+four-state reset check.
 
 Hand-off
 --------
@@ -223,8 +230,7 @@ counts before and after, and says that every other layer is the same.
 Not run or open
 ---------------
 
-- The front-end format change's sign-off, its own checks on this layout, and
-  ``make power-table``, which reads all four sign-off runs.
+- ``make power-table``, which reads all four sign-off runs, was not run.
 - The plan's buffering of a net at the fan-out limit by a spare AND2 did not
   run, since no tapped net was full, and no case exercises it.
 - The release run of release 1.2 from a clean checkout, with the release bars.

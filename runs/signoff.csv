@@ -37,20 +37,20 @@ oderzo_eco,bench_bin2_cycles,36961
 oderzo_eco,bench_bin3_cycles,51336
 oderzo_eco,bench_bin_cycles,65711
 oderzo_eco,bench_code_cycles,12309
-oderzo_eco,cell_area_um2,512590
+oderzo_eco,cell_area_um2,519515
 oderzo_eco,core_area_um2,1.97661e+06
 oderzo_eco,die_area_um2,5.25775e+06
-oderzo_eco,eco_changed_cells_pct,0.345925
-oderzo_eco,excepted_endpoints,9988
+oderzo_eco,eco_changed_cells_pct,0.31796
+oderzo_eco,excepted_endpoints,9982
 oderzo_eco,exceptions,19
-oderzo_eco,hold_slack_ns,0.069975
+oderzo_eco,hold_slack_ns,0.07615
 oderzo_eco,max_delays_ns,74.775
 oderzo_eco,period_ns,9.775
-oderzo_eco,power_mw,26.8229
-oderzo_eco,setup_slack_ns,1.57574
-oderzo_eco,synth_cells,22172
-oderzo_eco,timed_endpoints,33152
-oderzo_eco,wire_length_um,1.73893e+06
+oderzo_eco,power_mw,26.9609
+oderzo_eco,setup_slack_ns,1.617
+oderzo_eco,synth_cells,22152
+oderzo_eco,timed_endpoints,33149
+oderzo_eco,wire_length_um,1.76078e+06
 oderzo_metal_eco,acquisition_cycles,2.72691e+06
 oderzo_metal_eco,bench_bin1_cycles,24638
 oderzo_metal_eco,bench_bin2_cycles,36961

@@ -65,7 +65,7 @@ it) gives:
 
 | figure | release 1.1 | release 1.2, working build |
 |---|---|---|
-| verdicts | SIGNOFF PASS at all three | SIGNOFF PASS fft_engine (29), oderzo (30) and the metal-only change oderzo_metal_eco (31, frozen base layers and top metals); front-end format change rebuilt and proved, its sign-off not yet run |
+| verdicts | SIGNOFF PASS at all three | SIGNOFF PASS fft_engine (29), oderzo (30), the metal-only change oderzo_metal_eco (31, frozen base layers and top metals) and the front-end format change oderzo_eco (31, 0.32% of cells) |
 | spare clusters (fft_engine / chip) | none | 12 / 30, 1.8% / 1.3% of cell area, every row site within 190.1 / 195.2 um |
 | setup / hold, fft_engine | +2.401 / +0.077 ns | +2.536 / +0.067 ns |
 | setup / hold, chip | +1.580 / +0.070 ns | +1.618 / +0.076 ns |
@@ -255,9 +255,8 @@ Open:
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- Release 1.2 is not released: its release run from a clean checkout, the
-  front-end format change's sign-off on the chip with spares and the power
-  table of all four layouts have not been made. `make handoff` built the four
+- Release 1.2 is not released: its release run from a clean checkout and the
+  power table of all four layouts have not been made. `make handoff` built the four
   layouts' views in the working build only. The plan's buffering of a net at the
   fan-out limit by a spare AND2 did not run on this change, and no case
   exercises it.
