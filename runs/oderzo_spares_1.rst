@@ -152,7 +152,9 @@ Power, IR drop and grid current
      - 53.1%
      - 53.5%
 
-fft_engine's power rose 0.09 mW (0.4%), within the 22.8 mW goal of design
+``runs/power_oderzo_spares_1.rst`` (``make power-table`` on this run's four
+sign-off runs) gives the power by unit and kind of cell. fft_engine's power
+rose 0.09 mW (0.4%), within the 22.8 mW goal of design
 review M1. The spare flops have tied clocks and draw no clock power. Of the
 chip's 0.14 mW rise, 0.09 mW is fft_engine's own and 0.05 mW the pads'.
 
@@ -230,7 +232,6 @@ counts before and after, and says that every other layer is the same.
 Not run or open
 ---------------
 
-- ``make power-table``, which reads all four sign-off runs, was not run.
 - The plan's buffering of a net at the fan-out limit by a spare AND2 did not
   run, since no tapped net was full, and no case exercises it.
 - The release run of release 1.2 from a clean checkout, with the release bars.

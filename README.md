@@ -255,8 +255,8 @@ Open:
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- Release 1.2 is not released: its release run from a clean checkout and the
-  power table of all four layouts have not been made. `make handoff` built the four
+- Release 1.2 is not released: its release run from a clean checkout has not
+  been made (the working build's power table is runs/power_oderzo_spares_1.rst). `make handoff` built the four
   layouts' views in the working build only. The plan's buffering of a net at the
   fan-out limit by a spare AND2 did not run on this change, and no case
   exercises it.
