@@ -236,7 +236,9 @@ a copy. ``make metal-eco`` then works on the signed-off database:
   on a clock leaf of their own clock with room under the fan-out limit and the
   nearest arrival. They join a scan chain between two rising-edge core clock
   flops. A net at the fan-out limit is buffered by a spare AND2. The plan only
-  connects pins to nets.
+  connects pins to nets. ``make metal-eco-buffer-test`` plans the change
+  again with a limit of 7 loads, so that two taps need such a buffer, and
+  proves the unrouted result equal to the patched synthesis.
 - ``flow/scripts/metal_eco.tcl`` applies the plan, reports the load count and
   the setup and hold slack of every touched net at both corners in both modes
   before routing, and routes only the nets whose pins changed. Antenna repair

@@ -15,7 +15,7 @@ METAL_ECO_MAKE = $(MAKE) --no-print-directory ECO_NAME=$(METAL_ECO_NAME) ECO_PAT
 
 METAL_ECO_SHARED := src synth design
 METAL_ECO_CHECKS := scan-sim signal-layers utilization flat-timing ir-drop grid-current reset-x
-.PHONY: metal-eco metal-eco-equivalence signoff-metal-eco
+.PHONY: metal-eco metal-eco-equivalence signoff-metal-eco metal-eco-buffer-test
 .PHONY: $(foreach step,$(METAL_ECO_SHARED) $(METAL_ECO_CHECKS),metal-eco-$(step))
 
 ifndef LEVEL
@@ -29,7 +29,7 @@ $(foreach step,$(METAL_ECO_SHARED),metal-eco-$(step)):
 $(foreach step,$(METAL_ECO_CHECKS),metal-eco-$(step)):
 	$(METAL_ECO_MAKE) $(patsubst metal-eco-%,%,$@)-eco
 
-metal-eco metal-eco-equivalence signoff-metal-eco:
+metal-eco metal-eco-equivalence signoff-metal-eco metal-eco-buffer-test:
 	$(MAKE) --no-print-directory LEVEL=$(METAL_ECO_LEVEL) $@
 
 else ifeq ($(LEVEL),$(METAL_ECO_LEVEL))
@@ -97,6 +97,46 @@ metal-eco-equivalence: $(METAL_ECO_RESULT)/5_route.odb
 	  $(ECO_NETLIST_EQUIVALENCE) eco-netlist-equivalence \
 	  RTL_FILES=$(abspath $(METAL_ECO_SYNTH)/1_synth.v) NETLIST=$(abspath $(METAL_ECO_SYNTH)/6_final.logic.v) \
 	  FOLDER=$(abspath $(METAL_ECO_SYNTH)/equivalence/6_final)
+
+# The planner's buffer for a tapped net at the fan-out limit, which this
+# change does not need: the plan is made again with a limit of 7, applied to
+# the signed-off chip without routing, and must leave every touched net within
+# 7 loads and equal the patched synthesis, by the planner's own comparison and
+# by proof. The same plan with a buffer's B pin tied low must differ.
+METAL_ECO_BUFFER := build/metal_eco_buffer
+METAL_ECO_BUFFER_LIMIT := 7
+METAL_ECO_BUFFER_PROOF = $(MAKE) -C $(METAL_ECO_SYNTH)/src --no-print-directory LEVEL=$(METAL_ECO_LEVEL) BUILD=.. \
+	  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) EQUIVALENCE_HINTS=../1_synth_stages \
+	  $(ECO_NETLIST_EQUIVALENCE) eco-netlist-equivalence RTL_FILES=$(abspath $(METAL_ECO_SYNTH)/1_synth.v)
+METAL_ECO_BUFFER_MAP = $(PYTHON_EXE) flow/scripts/metal_eco_map.py
+
+
+metal-eco-buffer-test: $(METAL_ECO_RESULT)/arrivals.slow.txt $(METAL_ECO_RESULT)/arrivals.fast.txt
+	@test -r $(METAL_ECO_SYNTH)/1_synth_stages/ladder.txt || { echo "metal-eco-buffer-test: run make metal-eco-equivalence first"; exit 1; }
+	rm -rf $(METAL_ECO_BUFFER)
+	mkdir -p $(METAL_ECO_BUFFER)/logs
+	CTS_CLUSTER_SIZE=$(METAL_ECO_BUFFER_LIMIT) $(METAL_ECO_BUFFER_MAP) $(METAL_ECO_START)/6_final.v $(METAL_ECO_START)/6_final.def \
+	  $(METAL_ECO_SYNTH)/1_synth.v $(METAL_ECO_RESULT)/arrivals.slow.txt $(METAL_ECO_RESULT)/arrivals.fast.txt \
+	  $(METAL_ECO_BUFFER)/good.plan $(METAL_ECO_BUFFER)/good.map.rpt > $(METAL_ECO_BUFFER)/logs/good_map.log
+	grep "buffers it" $(METAL_ECO_BUFFER)/good.map.rpt || { echo "metal-eco-buffer-test: no tap needed a buffer"; exit 1; }
+	first=$$(sed -n 's/.*at the limit: \(spare_c[0-9]*_and\) buffers it.*/\1/p' $(METAL_ECO_BUFFER)/good.map.rpt | head -n 1); \
+	  grep -q "^tie $$first B 1$$" $(METAL_ECO_BUFFER)/good.plan || { echo "metal-eco-buffer-test: no tie of $$first B in the plan"; exit 1; }; \
+	  sed "s/^tie $$first B 1$$/tie $$first B 0/" $(METAL_ECO_BUFFER)/good.plan > $(METAL_ECO_BUFFER)/bad.plan
+	for case in good bad; do \
+	  METAL_ECO_START=$(METAL_ECO_START) PLAN=$(METAL_ECO_BUFFER)/$$case.plan OUT_BASE=$(METAL_ECO_BUFFER)/$$case \
+	    FANOUT_LIMIT=$(METAL_ECO_BUFFER_LIMIT) LOADS_REPORT=$(METAL_ECO_BUFFER)/$$case.loads.rpt \
+	    $(PNR_RUN) -log $(METAL_ECO_BUFFER)/logs/$$case.apply.log tests/metal_eco/apply_plan.tcl > /dev/null || exit 1; \
+	  $(PYTHON_EXE) flow/scripts/eco_logic_netlist.py $(METAL_ECO_BUFFER)/$$case.v $(METAL_ECO_BUFFER)/$$case.logic.v || exit 1; \
+	done
+	$(METAL_ECO_BUFFER_MAP) $(METAL_ECO_BUFFER)/good.v $(METAL_ECO_BUFFER)/good.def $(METAL_ECO_SYNTH)/1_synth.v \
+	  $(METAL_ECO_RESULT)/arrivals.slow.txt $(METAL_ECO_RESULT)/arrivals.fast.txt \
+	  $(METAL_ECO_BUFFER)/good.check.plan $(METAL_ECO_BUFFER)/good.check.rpt $(METAL_ECO_BUFFER)/good.plan.pairs \
+	  > $(METAL_ECO_BUFFER)/logs/good_check.log
+	@test ! -s $(METAL_ECO_BUFFER)/good.check.plan || { echo "metal-eco-buffer-test: the buffered netlist differs from the patched synthesis"; exit 1; }
+	$(METAL_ECO_BUFFER_PROOF) NETLIST=$(abspath $(METAL_ECO_BUFFER)/good.logic.v) FOLDER=$(abspath $(METAL_ECO_BUFFER)/equivalence/good)
+	EQUIVALENCE_EXPECT=difference $(METAL_ECO_BUFFER_PROOF) \
+	  NETLIST=$(abspath $(METAL_ECO_BUFFER)/bad.logic.v) FOLDER=$(abspath $(METAL_ECO_BUFFER)/equivalence/bad)
+	@echo "metal-eco-buffer-test: $$(grep -c 'buffers it' $(METAL_ECO_BUFFER)/good.map.rpt) buffered taps, equal to the patched synthesis; tied low, a difference"
 
 # whole sign-off of the changed layout; RECORD=1 renews its own row in
 # runs/signoff.csv

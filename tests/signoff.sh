@@ -36,6 +36,7 @@ step signoff_oderzo_eco make signoff-eco
 # the metal-only change on the chip's spare cells, its sign-off and its masks
 step metal_eco make metal-eco
 step metal_eco_equivalence make metal-eco-equivalence
+step metal_eco_buffer_case make metal-eco-buffer-test
 step signoff_oderzo_metal_eco make signoff-metal-eco
 step mask_compare make mask-compare
 step mask_compare_bad_inputs make mask-compare-test

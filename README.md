@@ -257,9 +257,12 @@ Open:
   input stage) are not compared. The testbench covers them; no proof does.
 - Release 1.2 is not released: its release run from a clean checkout has not
   been made (the working build's power table is runs/power_oderzo_spares_1.rst). `make handoff` built the four
-  layouts' views in the working build only. The plan's buffering of a net at the
-  fan-out limit by a spare AND2 did not run on this change, and no case
-  exercises it.
+  layouts' views in the working build only.
+- The plan's buffering of a net at the fan-out limit by a spare AND2 is not
+  needed by the SAT_DONE change. `make metal-eco-buffer-test` plans that change
+  again with a limit of 7 loads: two taps take a buffer, and the result is
+  proved equal to the patched synthesis (and different with a buffer's input
+  tied low), but it is not routed.
 - The chip bench's runs take 56 s in all against the 40 s guidance, and with a
   patch's two runs the bench is at the design check's limit of 12 runs.
 - A second clock gate in fft_engine made the tree builder split the datapath
