@@ -56,25 +56,33 @@ draws over the chip's run, where it works for about 0.8 ms.
    * - figure
      - release 1.0
      - release 1.1 (release run ``release_2``)
+     - release 1.2 (release run ``release_3``)
    * - chip, ``fft_engine`` included
      - 43.02 mW
      - 26.81 mW
+     - 26.95 mW
    * - chip without ``fft_engine``
      - 20.42 mW
      - 4.22 mW
+     - 4.26 mW
    * - ``fft_engine``
      - 22.59 mW
      - 22.59 mW
+     - 22.69 mW
    * - energy of the workload run
      - 239 uJ
      - 149 uJ
+     - 150 uJ
 
 Release 1.1 clocks most of the chip's register banks through clock gates that
 open only when a bank loads (specification, section Clock gating), so the
 core draws little between searches. Its figures come from release 1.1's
 release run, whose layouts are those of the working build's run
 ``oderzo_power_1``. The chip with the front-end format change draws 26.82 mW
-(release 1.0: 43.03 mW).
+(release 1.0: 43.03 mW). Release 1.2 lays both levels out again with their
+spare cells, whose clocks are tied, and ``fft_engine`` draws 0.09 mW more. The
+chip with the front-end format change draws 26.96 mW and the chip with the
+metal-only change 26.96 mW.
 
 Clocks
 ------
@@ -340,6 +348,17 @@ output. The models have some limits that a reader should know:
 
 Sign-off status
 ---------------
+
+Release 1.2 (spare cells and a metal-only change) is commit ``cb8b9e9``. Its
+release run rebuilt every level from a fresh clone and gives SIGNOFF PASS,
+with the release bars too, at ``fft_engine`` (setup +2.536 ns, hold
++0.067 ns, 22.69 mW against 22.8), at the frozen chip (setup +1.618 ns, hold
++0.076 ns, both modes at every corner, DRC and LVS clean, 26.95 mW against
+34.0), at the chip with the front-end format change (0.32% of cells changed,
+setup +1.617 ns, hold +0.076 ns, 26.96 mW) and at the chip with the
+metal-only change (no cell changed, only Metal1 to Metal5 and Via1 to Via4
+changed, setup +1.618 ns, hold +0.076 ns, 26.96 mW). Every project script
+passes but the listed 1 ms bin. The figures of releases 1.1 and 1.0 follow.
 
 Release 1.1 (workload power) is commit ``689c954``. Its release run rebuilt
 every level from a fresh clone and gives SIGNOFF PASS, with the release bars

@@ -315,3 +315,14 @@ its record.
      - 0
      - 156,585, 518,563, 518,563
      - 56.8%, 55.7%, 55.7%
+   * - ``release_3`` (release 1.2, commit ``cb8b9e9``, from a fresh clone:
+       both levels and both changes rebuilt, signed off, then the release bars)
+     - fft_engine, oderzo, oderzo_eco, oderzo_metal_eco
+     - finish (GDS), sign-off, release sign-off
+     - +2.484, +1.413, +1.412, +1.411 (the same layouts as ``oderzo_spares_1``)
+     - 0
+     - +0.068, +0.077, +0.078, +0.077
+     - as in that run
+     - 0
+     - 156,585, 518,563, 519,515, 518,563
+     - 56.8%, 55.7%, 55.8%, 55.7%

@@ -19,21 +19,23 @@ diagram [doc/pads.rst](doc/pads.rst) and the integration notes
 
 ## Targets and results
 
-Figures come from the release run of release 1.1 (commit `689c954`,
-runs/release_2.rst): SIGNOFF PASS at fft_engine, at the chip and at the chip
-with the engineering change, in both modes, with and without the release
-bars, and every project script passing but the listed 1 ms bin. The chip's
-and the change's layouts are byte for byte those of the working build's run
-`oderzo_power_1`, and fft_engine's those of release 1.0. Release 1.0's
-figures are in its own section below. Cell counts come from the runs named.
+Figures come from the release run of release 1.2 (commit `cb8b9e9`,
+runs/release_3.rst): SIGNOFF PASS at fft_engine, at the chip, at the chip
+with the front-end format change and at the chip with the metal-only change,
+in both modes, with and without the release bars, the mask comparison passing
+and every project script passing but the listed 1 ms bin. The layouts are byte
+for byte those of the working build's run `oderzo_spares_1`
+(runs/oderzo_spares_1.rst). The figures of releases 1.1 and 1.0 are in their
+own sections below. Cell counts come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.401 ns | +1.580 ns | sign-off runs |
-| hold, every corner and mode, 50 ps | slack >= 0 | +0.077 ns | +0.070 ns | sign-off runs |
-| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.400 ns, hold +0.067 ns | own check |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.536 ns | +1.618 ns | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.067 ns | +0.076 ns | sign-off runs |
+| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.413 ns, hold +0.068 ns | own check |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
-| cells, synthesized / placed | | 7,974 / 10,680 | 22,152 / 28,908 | sign-off runs |
+| cells, synthesized / placed | | 7,974 / 10,697 | 22,036 / 29,249 | sign-off runs |
+| spare clusters, every row site within 200 um | 200 um | 12, 190.1 um, 1.8% of cell area | 30, 195.2 um, 1.3% of cell area | spare report, placement check |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
 | 2 ms bin | 40,000 cycles | | 36,961 | bench bins |
@@ -41,36 +43,54 @@ figures are in its own section below. Cell counts come from the runs named.
 | code transform | | | 12,309 | bench workload |
 | eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | sign-off goals |
 | die area, frozen at RTL freeze | 740,727 / 5,257,749 um2 | 740,726 | 5,257,749 | sign-off goals |
-| utilization of the area left by macros and halos | 56% | 55.8% | 54.9% | own check |
+| utilization of the area left by macros and halos | 56% | 56.8% | 55.7% | own check |
 | signals on Metal1 to Metal5, pad connections on the top metals | | sign-off limit | 24 shapes above Metal5, all on pad connections | sign-off routing, own check |
-| static IR drop | 1.0% / 2.0%, 3% summed | 0.030% | 0.282% (sums 0.253% VDD, 0.307% VSS) | sign-off runs, own check |
-| grid current, DC limit | 100% | 12.1% | 53.1% | own check |
-| power, workload (chip with fft_engine) | 22.6 mW / 34.0 mW | 22.59 mW | 26.81 mW | sign-off goals |
+| static IR drop | 1.0% / 2.0%, 3% summed | 0.039% | 0.284% (sums 0.264% VDD, 0.304% VSS) | sign-off runs, own check |
+| grid current, DC limit | 100% | 12.2% | 53.5% | own check |
+| power, workload (chip with fft_engine) | 22.8 mW / 34.0 mW | 22.69 mW | 26.95 mW | sign-off goals |
 | DRC / LVS | clean | clean / clean | clean / clean | sign-off runs |
-| coverage lines / branches | 90% | 100% / 100% | 98.5% / 95.7% | sign-off runs |
-| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | sign-off runs, runs/mutants.rst |
+| coverage lines / branches | 90% | 100% / 100% | 98.7% / 96.0% | sign-off runs |
+| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 18 of 20 | sign-off runs, runs/mutants.rst |
 | scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,420 flops, 2 lockup latches | own scan shift simulation |
-| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +6.063 ns, 41,524 sites (75,341 um2) | make eco-room |
+| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +5.941 ns, 40,870 sites (74,155 um2) | make eco-room |
 
-## Release 1.2 (in progress, not released)
+## Release 1.2
 
-Release 1.2 adds spare cells to the base layers of both levels and a
-per-satellite interrupt (IRQ_STATUS[3] SAT_DONE) as a metal-only change on the
-chip (specification, section Spare cells; doc/integration.rst, section
-Metal-only fixes). The base RTL stays release 1.1's. Its release run from a
-clean checkout has not been made yet, so release 1.2 is not signed off; the
-targets table above stays release 1.1's. The working build's run
-(runs/oderzo_spares_1.rst, at commit `5c25686` with the records that follow
-it) gives:
+Release 1.2 is commit `cb8b9e9`. It adds spare cells to the base layers of
+both levels and a per-satellite interrupt (IRQ_STATUS[3] SAT_DONE) as a
+metal-only change on the chip (specification, section Spare cells;
+doc/integration.rst, section Metal-only fixes). The base RTL stays release
+1.1's. Its release run (runs/release_3.rst) cloned that commit into an empty
+folder, ran `RECORD=1 make signoff`, which rebuilt both levels to GDS, put
+both changes on the rebuilt chip and signed all four off, and then
+`signoff run --release` on each:
 
-| figure | release 1.1 | release 1.2, working build |
+| configuration | make signoff | --release |
 |---|---|---|
-| verdicts | SIGNOFF PASS at all three | SIGNOFF PASS fft_engine (29), oderzo (30), the metal-only change oderzo_metal_eco (31, frozen base layers and top metals) and the front-end format change oderzo_eco (31, 0.32% of cells) |
-| spare clusters (fft_engine / chip) | none | 12 / 30, 1.8% / 1.3% of cell area, every row site within 190.1 / 195.2 um |
+| fft_engine | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| oderzo (frozen chip) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| oderzo_eco (with the front-end format change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
+| oderzo_metal_eco (with the metal-only change) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
+
+| figure | release 1.1 (`689c954`) | release 1.2 (`cb8b9e9`) |
+|---|---|---|
+| spare clusters (fft_engine / chip) | none | 12 / 30 of 14 cells, 1.8% / 1.3% of cell area |
 | setup / hold, fft_engine | +2.401 / +0.077 ns | +2.536 / +0.067 ns |
 | setup / hold, chip | +1.580 / +0.070 ns | +1.618 / +0.076 ns |
-| power, fft_engine (goal 22.8 mW) / chip (goal 34.0 mW) | 22.59 / 26.81 mW | 22.69 / 26.95 mW |
+| power, fft_engine (goal 22.8 mW in 1.2) / chip (goal 34.0 mW) | 22.59 / 26.81 mW | 22.69 / 26.95 mW |
+| hold buffers, fft_engine / chip | 612 / 478 | 361 / 477 |
+| utilization, fft_engine / chip | 55.8% / 54.9% | 56.8% / 55.7% |
+| front-end format change: cells changed, power | 0.35%, 26.82 mW | 0.32%, 26.96 mW |
 | metal-only change | | 15 spare gates and 2 spare flops, no cell changed, masks equal but Metal1-5 and Via1-4, both equivalence steps EQUIVALENT, 26.96 mW, setup / hold +1.618 / +0.076 ns |
+| mutants, chip all / control | 28 of 30 / 17 of 20 | 28 of 30 / 18 of 20 |
+
+The power table by unit and kind is runs/power_release_3.rst (`make
+power-table` in the release clone). `runs/signoff.csv` holds release 1.2's
+rows; the release run wrote them unchanged from the working build's. The
+commits after `cb8b9e9` add `make metal-eco-buffer-test` (a target in
+eco/metal_eco.mk and tests/metal_eco/, which tests the metal-only plan's
+buffer, see Open) and records; `git diff cb8b9e9 HEAD -- rtl constraints flow
+designs signoff eco/*.patch tools` shows no change.
 
 ## Release 1.1
 
@@ -114,7 +134,8 @@ The power tables by unit and kind are runs/power_release_1.rst and
 runs/power_release_2.rst (`make power-table`); the working build's run
 `oderzo_power_1` (runs/oderzo_power_1.rst) gives the clock tree through the
 gates and where each margin moved. The project's own checks all pass but the
-1 ms bin. `runs/signoff.csv` holds release 1.1's rows since this run.
+1 ms bin. `runs/signoff.csv` held release 1.1's rows from this run until
+release 1.2's.
 
 ## Release 1.0
 
@@ -159,7 +180,11 @@ was renewed where the gated RTL moved under it and the frozen table's list of
 removed cells renewed from the new start (runs/oderzo_power_1.rst). In
 release 1.1's release run it gave SIGNOFF PASS oderzo_eco, 31 checks, at the
 chip's limits with its power goal, and SIGNOFF PASS, 32 checks, with the release bars
-(runs/release_2.rst). Both new flops are on scan chain 1.
+(runs/release_2.rst). Both new flops are on scan chain 1. For release 1.2
+the patch's context and the frozen list were renewed once more on the chip
+with spares: 87 cells added, 6 removed and 0 resized of 29,249 (0.32%), setup
++1.617 ns, hold +0.076 ns, 26.96 mW, SIGNOFF PASS with and without the
+release bars (runs/release_3.rst).
 
 | figure | release 1.0 with the change | release 1.1 frozen chip | release 1.1 with the change |
 |---|---|---|---|
@@ -235,9 +260,14 @@ Closed:
   (the sequencer's assistance word counter cleared in the wrong state) is
   caught by the testbench's `search_time` run, which checks the search's
   exact cycle count (runs/mutants.rst).
-- Spare cells at both levels, and the per-satellite interrupt put on the chip
-  as a metal-only change on them (runs/oderzo_spares_1.rst); see the Release
-  1.2 section for what is still open.
+- Release 1.2 (spare cells and a metal-only change): from a fresh clone of
+  `cb8b9e9`, `make signoff` and the release bars give SIGNOFF PASS at
+  fft_engine, the chip, the front-end format change and the metal-only change
+  (runs/release_3.rst). Spare clusters of 14 cells cover every row site
+  within 200 um at both levels, and the per-satellite interrupt SAT_DONE is
+  put on the signed-off chip by wiring 15 spare gates and 2 spare flops, with
+  every layer but Metal1 to Metal5 and Via1 to Via4 unchanged (frozen check
+  and mask comparison) and both equivalence steps passing.
 
 - Release 1.1 (workload power): from a fresh clone of `689c954`, `make
   signoff` and the release bars give SIGNOFF PASS at fft_engine, the chip and
@@ -255,16 +285,14 @@ Open:
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- Release 1.2 is not released: its release run from a clean checkout has not
-  been made (the working build's power table is runs/power_oderzo_spares_1.rst). `make handoff` built the four
-  layouts' views in the working build only.
 - The plan's buffering of a net at the fan-out limit by a spare AND2 is not
   needed by the SAT_DONE change. `make metal-eco-buffer-test` plans that change
   again with a limit of 7 loads: two taps take a buffer, and the result is
   proved equal to the patched synthesis (and different with a buffer's input
   tied low), but it is not routed.
-- The chip bench's runs take 56 s in all against the 40 s guidance, and with a
-  patch's two runs the bench is at the design check's limit of 12 runs.
+- The chip bench's runs take 49 to 56 s in all against the 40 s guidance
+  (58 to 85 s with a patch's two runs), and with those two runs the bench is at
+  the design check's limit of 12 runs.
 - A second clock gate in fft_engine made the tree builder split the datapath
   gate's clusters and raised the partition's power by 0.24 mW
   (runs/fft_engine_gating_1.rst); fft_engine was left as in release 1.0. Of the
@@ -302,10 +330,11 @@ Open:
   caught; runs/mutants.rst).
 - The kit's antenna deck in a stricter form, in which a diode does not clear a
   net's ratio, was run because the sign-off command's antenna check does not
-  see a partition's pins. It found no marker in either release's chip GDS
-  (42 and 45 minutes, once each, runs/release_1.rst and runs/release_2.rst).
-  It is not part of `make signoff`, and it was not run on a layout with a
-  known antenna error.
+  see a partition's pins. It found no marker in the chip GDS of releases 1.0
+  and 1.1 nor in release 1.2's metal-only change (42 to 45 minutes, once each,
+  runs/release_1.rst, runs/release_2.rst and runs/release_3.rst). It is not
+  part of `make signoff`, and it was not run on a layout with a known antenna
+  error.
 
 ## Building and testing
 
