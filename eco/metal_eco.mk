@@ -15,7 +15,7 @@ METAL_ECO_MAKE = $(MAKE) --no-print-directory ECO_NAME=$(METAL_ECO_NAME) ECO_PAT
 
 METAL_ECO_SHARED := src synth design
 METAL_ECO_CHECKS := scan-sim signal-layers utilization flat-timing ir-drop grid-current reset-x
-.PHONY: metal-eco metal-eco-equivalence signoff-metal-eco metal-eco-buffer-test
+.PHONY: metal-eco metal-eco-equivalence signoff-metal-eco metal-eco-buffer-test metal-eco-paths
 .PHONY: $(foreach step,$(METAL_ECO_SHARED) $(METAL_ECO_CHECKS),metal-eco-$(step))
 
 ifndef LEVEL
@@ -29,7 +29,7 @@ $(foreach step,$(METAL_ECO_SHARED),metal-eco-$(step)):
 $(foreach step,$(METAL_ECO_CHECKS),metal-eco-$(step)):
 	$(METAL_ECO_MAKE) $(patsubst metal-eco-%,%,$@)-eco
 
-metal-eco metal-eco-equivalence signoff-metal-eco metal-eco-buffer-test:
+metal-eco metal-eco-equivalence signoff-metal-eco metal-eco-buffer-test metal-eco-paths:
 	$(MAKE) --no-print-directory LEVEL=$(METAL_ECO_LEVEL) $@
 
 else ifeq ($(LEVEL),$(METAL_ECO_LEVEL))
@@ -97,6 +97,15 @@ metal-eco-equivalence: $(METAL_ECO_RESULT)/5_route.odb
 	  $(ECO_NETLIST_EQUIVALENCE) eco-netlist-equivalence \
 	  RTL_FILES=$(abspath $(METAL_ECO_SYNTH)/1_synth.v) NETLIST=$(abspath $(METAL_ECO_SYNTH)/6_final.logic.v) \
 	  FOLDER=$(abspath $(METAL_ECO_SYNTH)/equivalence/6_final)
+
+# slack through every touched net on the change's final database and
+# parasitics, both modes at the slow and fast corners
+METAL_ECO_PATHS := $(METAL_ECO_RESULT)/reports/6_final.paths.rpt
+metal-eco-paths:
+	@test -r $(METAL_ECO_RESULT)/6_final.slow.spef || { echo "metal-eco-paths: run make metal-eco first"; exit 1; }
+	BUILD=$(METAL_ECO_RESULT) METAL_ECO_PATHS=$(METAL_ECO_PATHS) \
+	  $(PNR_RUN) -log $(METAL_ECO_RESULT)/logs/6_final_paths.log flow/scripts/metal_eco_paths.tcl > /dev/null
+	tail -n 1 $(METAL_ECO_PATHS)
 
 # The planner's buffer for a tapped net at the fan-out limit, which this
 # change does not need: the plan is made again with a limit of 7, applied to

@@ -187,6 +187,47 @@ directions (11 s), and ``make mask-compare-test`` rejected its 8 bad cases.
 By shape count, the drawing layers of Metal1 to Metal5 and Via1 to Via4 and
 the fill of Metal2 to Metal5 changed (``oderzo.masks.txt`` of the hand-off).
 
+Spare cells used and the new paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan (``reports/5_metal_eco.map.rpt``, the same in this run and in
+``oderzo_spares_1``) took these spare cells, places in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+   * - ``irq_enable[3]``, ``irq_status[3]``
+     - ``spare_c18_flop0`` (893.3, 1156.7), ``spare_c11_flop1`` (854.9, 1016.8)
+   * - AND2
+     - ``spare_c07_and`` (830.9, 892.1), ``spare_c08_and`` (859.2, 892.1),
+       ``spare_c11_and`` (855.4, 1005.5), ``spare_c13_and`` (659.0, 1081.1),
+       ``spare_c14_and`` (1041.1, 1081.1), ``spare_c18_and`` (908.2, 1145.3)
+   * - OR2
+     - ``spare_c07_or`` (840.5, 888.3), ``spare_c11_or`` (857.8, 1005.5),
+       ``spare_c13_or`` (662.9, 1077.3), ``spare_c15_or`` (1399.2, 1081.1)
+   * - NAND2
+     - ``spare_c11_nand1`` (876.5, 1009.3), ``spare_c13_nand0`` (678.7, 1081.1),
+       ``spare_c13_nand1`` (673.9, 1088.6)
+   * - NOR2, MUX2
+     - ``spare_c11_nor1`` (881.3, 1013.0), ``spare_c18_mux`` (915.4, 1152.9)
+
+``runs/metal_eco_paths.rpt`` (``make metal-eco-paths``, run after the release
+run on the working build's final database of the change, whose database and
+parasitics are byte for byte this run's) gives each of the 46 touched nets
+with its routed length, its load count and the worst setup and hold slack
+through it, in both modes at the slow and fast corners, on the extracted
+parasitics. The worst are +1.983 ns of setup at the slow corner (through
+``_15925_``, the old input net of ``host_rdata[3]``, which now feeds a new
+OR) and
++0.129 ns of hold at the fast corner. The longest new net is
+``metal_eco_spare_c15_or`` (815 um, the new OR into ``irq_active``'s input),
+then ``net39747`` (664 um, the write data into the new enable flop's mux) and ``irq_status[3]``'s output (595 um). Clock leaves and tie nets
+carry no timed path, nor do the tapped reset nets for hold in the shift mode
+or the tapped scan enable nets in the functional mode; the report marks
+those with inf.
+
 The project's own checks
 ------------------------
 
