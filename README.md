@@ -87,10 +87,16 @@ both changes on the rebuilt chip and signed all four off, and then
 The power table by unit and kind is runs/power_release_3.rst (`make
 power-table` in the release clone). `runs/signoff.csv` holds release 1.2's
 rows; the release run wrote them unchanged from the working build's. The
-commits after `cb8b9e9` add `make metal-eco-buffer-test` (a target in
-eco/metal_eco.mk and tests/metal_eco/, which tests the metal-only plan's
-buffer, see Open) and records; `git diff cb8b9e9 HEAD -- rtl constraints flow
-designs signoff eco/*.patch tools` shows no change.
+commits after `cb8b9e9` add records and two make targets that read the
+finished layouts: `make metal-eco-paths` (flow/scripts/metal_eco_paths.tcl,
+the slack through every net that the metal-only change touched,
+runs/metal_eco_paths.rpt) and `make metal-eco-buffer-test` (tests/metal_eco/,
+a test of the metal-only plan's buffer, see Open), both in eco/metal_eco.mk,
+with their rows in tools/README.rst. No stage that builds a level or a change
+reads a file that they change: `git diff cb8b9e9 HEAD -- rtl constraints
+designs signoff eco/*.patch flow/oderzo flow/fft_engine tools/*.mk tools/*.sh
+tools/*.tcl` shows no change, and flow/scripts only gains
+metal_eco_paths.tcl.
 
 ## Release 1.1
 
