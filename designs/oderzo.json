@@ -72,7 +72,8 @@
       "+test=fe_clock",
       "+test=captures",
       "+test=interlock",
-      "+test=search_time"
+      "+test=search_time",
+      "+test=sat_done"
     ]
   },
   "spec": "doc/specification.rst",

@@ -207,7 +207,7 @@ Fields
 ~~~~~~
 
 A bit that no field below names reads 0, and writes to it are ignored, as for
-bits 31:3 of IRQ_EN and IRQ_STATUS.
+bits 31:4 of IRQ_EN and IRQ_STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +329,11 @@ bits 31:3 of IRQ_EN and IRQ_STATUS.
      - ERROR
      - 0
      - a capture, start or window access was refused
+   * - IRQ_EN, IRQ_STATUS
+     - 3
+     - SAT_DONE
+     - 0
+     - a satellite's result has become valid
    * - SCALE_FWD
      - 10:0
      - stage bits
@@ -350,7 +355,19 @@ bits 31:3 of IRQ_EN and IRQ_STATUS.
      - 0
      - drives the FE_EN pin
 
-IRQ_N is low while any bit of IRQ_STATUS that IRQ_EN enables is set.
+IRQ_N is low while any bit of IRQ_STATUS that IRQ_EN enables is set, and it
+follows a change of either register one core cycle later. Writing 1 to a bit of
+IRQ_STATUS clears it and writing 0 leaves it alone. If an event comes in the
+cycle of the clearing write, the event wins and the bit stays set. RST_N clears
+both registers. The soft reset clears IRQ_STATUS and keeps IRQ_EN, and an event
+during its four core cycles is lost.
+
+SAT_DONE is set in the same cycle as a satellite's valid bit (RESULT word 0,
+bit 31), at the end of the satellite's last bin, so the host can read each
+satellite while the search goes on. The bit is shared by the eight satellites
+and does not count them. After an interrupt the host clears it and reads the
+valid bits to learn which satellites have finished. Each enabled satellite
+that the search finishes sets it once, the last one before SEARCH_DONE is set.
 
 Twiddles
 ~~~~~~~~

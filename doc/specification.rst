@@ -44,7 +44,11 @@ next CAP_MS milliseconds of samples. The host then writes CONTROL.START. For
 each enabled satellite the chip transforms the satellite's Gold code once,
 then runs each Doppler bin through the resampler, forward FFT, product unit,
 inverse FFT and search, and keeps the best bin. When the last satellite is
-done the chip raises IRQ_N (if enabled) and the host reads the results.
+done the chip raises IRQ_N (if enabled) and the host reads the results. The
+register file has four interrupt sources in IRQ_STATUS (SEARCH_DONE, CAP_DONE,
+ERROR and SAT_DONE), and SAT_DONE is set as each satellite's result becomes
+valid, so a host that enables it can read the satellites one at a time during
+the search.
 
 Units
 -----
@@ -822,7 +826,7 @@ to another clock.
      - closed, results kept
      - once at the START and at each storing or last bin of the satellite
    * - register file, ``u_gate_config``
-     - CONFIG fields, SCALE_FWD, SCALE_INV, SCALE_CODE, FE_EN, IRQ_EN (44)
+     - CONFIG fields, SCALE_FWD, SCALE_INV, SCALE_CODE, FE_EN, IRQ_EN (45)
      - a host write to 0x000 to 0x00F
      - closed, kept
      - on host writes only

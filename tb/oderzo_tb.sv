@@ -54,6 +54,7 @@ module oderzo_tb;
   localparam int I_SEARCH_DONE = 0;
   localparam int I_CAP_DONE = 1;
   localparam int I_ERROR = 2;
+  localparam int I_SAT_DONE = 3;
 
   real core_ns;
   real fe_ns;
@@ -222,6 +223,38 @@ module oderzo_tb;
     rq_abort = 1'b0;
   endtask
 
+  // IRQ model: IRQ_EN and IRQ_STATUS as the host has written them and as the
+  // events that the bench has seen have set them
+  logic [3:0] irq_en_model;
+  logic [3:0] irq_status_model;
+  logic [7:0] valid_seen;
+  bit frame_reset;
+
+  always @(negedge RST_N) begin
+    irq_en_model = 4'h0;
+    irq_status_model = 4'h0;
+    frame_reset = 1'b1;
+  end
+
+  task automatic model_write(input logic [11:0] addr, input logic [31:0] data);
+    case (addr)
+      A_IRQ_EN: irq_en_model = data[3:0];
+      A_IRQ_STATUS: irq_status_model &= ~data[3:0];
+      A_CONTROL: if (data[2]) irq_status_model = 4'h0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic model_event(input int b);
+    irq_status_model[b] = 1'b1;
+  endtask
+
+  // satellite k's valid bit, known from the timing before it can be read
+  task automatic model_satellite(input int k);
+    model_event(I_SAT_DONE);
+    valid_seen[k] = 1'b1;
+  endtask
+
   // header, then wbuf words (write) or 8 dummy bits and words into rbuf (read)
   initial begin : spi_host
     int nbits;
@@ -236,6 +269,7 @@ module oderzo_tb;
       skip = rq_read ? 24 : nbits;
       CS_N = 1'b0;
       MOSI = rq_header[15];
+      frame_reset = 1'b0;
       #(sclk_half);
       for (int i = 0; i < nbits && !rq_abort; i++) begin
         SCLK = 1'b1;
@@ -263,6 +297,7 @@ module oderzo_tb;
       SCLK = 1'b0;
       MOSI = 1'b0;
       #(2.0 * sclk_half);
+      if (!rq_read && !rq_abort && !frame_reset) for (int w = 0; w < rq_words; w++) model_write(rq_header[11:0] + w[11:0], wbuf[w]);
       rq_pending = 1'b0;
     end
   end
@@ -1091,14 +1126,14 @@ module oderzo_tb;
       reg_write(A_SCALE_FWD + i, 32'h5A5 + i);
     end
     reg_write(A_IRQ_EN, 32'hFFFF_FFFF);
-    expect_reg(A_IRQ_EN, 32'h7, 32'hFFFF_FFFF, "IRQ_EN all ones");
-    // bit 3 of IRQ_EN and IRQ_STATUS is not used
+    expect_reg(A_IRQ_EN, 32'hF, 32'hFFFF_FFFF, "IRQ_EN all ones");
+    // SAT_DONE: its enable reads back, and a write of 1 clears and never sets
     reg_write(A_IRQ_EN, 32'h8);
     reg_write(A_IRQ_STATUS, 32'h8);
     read_burst(A_IRQ_EN, 2);
-    check_eq("IRQ_EN written with bit 3 alone", rbuf[0], 32'h0);
-    check_eq("IRQ_STATUS written with bit 3", rbuf[1], 32'h0);
-    if (IRQ_N !== 1'b1) fail("IRQ_N low after writes to bit 3 of IRQ_EN and IRQ_STATUS");
+    check_eq("IRQ_EN written with SAT_DONE alone", rbuf[0], 32'h8);
+    check_eq("IRQ_STATUS after writing 1 to SAT_DONE", rbuf[1], 32'h0);
+    if (IRQ_N !== 1'b1) fail("IRQ_N low with SAT_DONE enabled and clear");
     reg_write(A_IRQ_EN, 32'h0);
     reg_write(A_FE_CTRL, 32'hFFFF_FFFE);
     expect_reg(A_FE_CTRL, 32'h0, 32'hFFFF_FFFF, "FE_CTRL upper bits");
@@ -1182,10 +1217,10 @@ module oderzo_tb;
     expect_reg(A_IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "IRQ_STATUS write 1 to other bits");
     if (IRQ_N !== 1'b0) fail("IRQ_N high before ERROR is cleared");
     reg_write(A_IRQ_STATUS, 32'h8);
-    expect_reg(A_IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "IRQ_STATUS bit 3 written with ERROR set");
+    expect_reg(A_IRQ_STATUS, 32'h4, 32'hFFFF_FFFF, "IRQ_STATUS, SAT_DONE cleared with ERROR set");
     reg_write(A_IRQ_EN, 32'h8);
     #(50.0);
-    if (IRQ_N !== 1'b1) fail("IRQ_N low with ERROR set and only bit 3 of IRQ_EN written");
+    if (IRQ_N !== 1'b1) fail("IRQ_N low with ERROR set and SAT_DONE alone enabled");
     reg_write(A_IRQ_EN, 32'h4);
     #(50.0);
     if (IRQ_N !== 1'b0) fail("IRQ_N high with ERROR set and enabled again");
@@ -1227,6 +1262,8 @@ module oderzo_tb;
     write_burst(A_ASSIST, 64);
     reg_write(A_CONFIG, 32'h0);
     search(1000.0, "search on pattern samples");
+    expect_reg(A_IRQ_STATUS, 32'h8, 32'hFFFF_FFFF, "SAT_DONE left by the search");
+    reg_write(A_IRQ_STATUS, 32'h8);
     read_burst(A_CONTROL, 1);
     check_eq("CONTROL after START", rbuf[0], 32'h0);
     read_burst(A_BIN_CYCLES, 2);
@@ -1592,14 +1629,13 @@ module oderzo_tb;
   // Core cycles from the START word to IRQ_N falling
   task automatic timed_search(input logic [7:0] enables, output int cycles);
     reg_write(A_IRQ_STATUS, 32'hF);
-    reg_write(A_IRQ_EN, 32'h9);
-    expect_reg(A_IRQ_EN, 32'h1, 32'hFFFF_FFFF, "IRQ_EN written with bit 3");
+    reg_write(A_IRQ_EN, 32'h1);
     timed_start(enables);
     wait_irq_fall(1, 2_000_000, "timed search");
     counting = 1'b0;
     cycles = irq_falls.size() > 0 ? irq_falls[0] : 0;
-    expect_reg(A_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after a timed search");
-    reg_write(A_IRQ_STATUS, 32'h7);
+    expect_reg(A_IRQ_STATUS, 32'h9, 32'hFFFF_FFFF, "IRQ_STATUS after a timed search with SAT_DONE masked");
+    reg_write(A_IRQ_STATUS, 32'hF);
   endtask
 
   // twiddles, assistance for all eight satellites and a 1 ms capture of the pattern
@@ -1636,6 +1672,263 @@ module oderzo_tb;
       $display("search of satellites %b: IRQ_N after %0d cycles (expected %0d)", runs[r], cycles, want);
       if (cycles != want) fail($sformatf("search of satellites %b: IRQ_N fell %0d cycles after the START word, expected %0d", runs[r], cycles, want));
     end
+  endtask
+
+  // IRQ registers and IRQ_N against the model
+  task automatic check_irq(input string what);
+    read_burst(A_IRQ_EN, 2);
+    check_eq({what, ": IRQ_EN"}, rbuf[0], {28'h0, irq_en_model});
+    check_eq({what, ": IRQ_STATUS"}, rbuf[1], {28'h0, irq_status_model});
+    if (IRQ_N !== ~|(irq_en_model & irq_status_model)) fail($sformatf("%s: IRQ_N %b, the model has IRQ_EN %h and IRQ_STATUS %h", what, IRQ_N, irq_en_model, irq_status_model));
+  endtask
+
+  // A valid bit that is new since the last look sets SAT_DONE in the model.
+  task automatic observe_results(output logic [7:0] valid);
+    logic [31:0] w;
+    for (int s = 0; s < 8; s++) begin
+      reg_read(A_RESULT + 8 * s, w);
+      valid[s] = w[31];
+    end
+    if ((valid & ~valid_seen) != 8'h0) model_event(I_SAT_DONE);
+    valid_seen = valid;
+  endtask
+
+  // a search that ends by itself sets SEARCH_DONE in the model
+  task automatic observe_search_end(input string what);
+    wait_status(status_bit(S_BUSY), 32'h0, 2000.0, what);
+    model_event(I_SEARCH_DONE);
+  endtask
+
+  task automatic wait_rise(input int r);
+    while (rises < r) @(posedge CORE_CLK);
+  endtask
+
+  task automatic check_falls(input int want[$], input string what);
+    counting = 1'b0;
+    if (irq_falls != want) fail($sformatf("%s: IRQ_N fell at rises %p, expected %p", what, irq_falls, want));
+  endtask
+
+  // one SAT_DONE for each enabled satellite, in the cycle of its valid bit, none
+  // for a bin before the last or for a satellite not enabled, and IRQ_N with
+  // SAT_DONE enabled and masked
+  task automatic sat_done_events();
+    logic [7:0] enables;
+    logic [7:0] valid;
+    logic [7:0] done;
+    int r;
+    int want[$];
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'h8);
+    check_irq("SAT_DONE enabled alone");
+
+    // enabled: an interrupt per satellite of two bins, served before the next one
+    reg_write(A_CONFIG, 32'h10);
+    enables = 8'b0010_0101;
+    done = 8'h0;
+    timed_start(enables);
+    valid_seen = 8'h0;
+    for (int k = 0; k < 8; k++) begin
+      if (!enables[k]) continue;
+      r = search_rise(enables, k, 2, BIN_1MS_CYCLES_EXACT);
+      want.push_back(r + 1);
+      wait_irq_fall(want.size(), r + 1000, $sformatf("SAT_DONE of satellite %0d", k));
+      observe_results(valid);
+      done[k] = 1'b1;
+      if (valid !== done) fail($sformatf("after the interrupt of satellite %0d: valid bits %b, expected %b", k, valid, done));
+      if (k == 5) observe_search_end("search with SAT_DONE enabled");
+      check_irq($sformatf("satellite %0d finished", k));
+      reg_write(A_IRQ_STATUS, 32'h8);
+      check_irq($sformatf("SAT_DONE of satellite %0d cleared", k));
+    end
+    wait_rise(search_rise(enables, 8, 2, BIN_1MS_CYCLES_EXACT) + 2000);
+    check_falls(want, "SAT_DONE enabled");
+    check_irq("after the search with SAT_DONE enabled");
+
+    // masked: IRQ_N falls for SEARCH_DONE alone and SAT_DONE waits in IRQ_STATUS
+    reg_write(A_CONFIG, 32'h0);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'h1);
+    enables = 8'b1000_0010;
+    timed_start(enables);
+    valid_seen = 8'h0;
+    r = search_rise(enables, 8, 1, BIN_1MS_CYCLES_EXACT);
+    wait_irq_fall(1, r + 1000, "SEARCH_DONE with SAT_DONE masked");
+    want = '{r + 1};
+    check_falls(want, "SAT_DONE masked");
+    observe_results(valid);
+    if (valid !== enables) fail($sformatf("valid bits %b after a search of %b", valid, enables));
+    observe_search_end("search with SAT_DONE masked");
+    check_irq("search with SAT_DONE masked");
+    reg_write(A_IRQ_STATUS, 32'h1);
+    check_irq("SEARCH_DONE cleared, SAT_DONE masked");
+    reg_write(A_IRQ_EN, 32'h8);
+    check_irq("SAT_DONE enabled after the search");
+    reg_write(A_IRQ_EN, 32'hF);
+    check_irq("every interrupt enabled");
+    reg_write(A_IRQ_STATUS, 32'h8);
+    check_irq("SAT_DONE cleared");
+  endtask
+
+  // a clearing write one cycle before, in and one cycle after a SAT_DONE
+  task automatic sat_done_clears();
+    logic [7:0] enables;
+    logic [7:0] valid;
+    int r;
+    int want[$];
+    reg_write(A_CONFIG, 32'h0);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'h8);
+    enables = 8'b0000_1111;
+    timed_start(enables);
+    valid_seen = 8'h0;
+
+    // satellite 0 sets SAT_DONE; writes of 0 and to the other bits keep it
+    r = search_rise(enables, 0, 1, BIN_1MS_CYCLES_EXACT);
+    want.push_back(r + 1);
+    wait_irq_fall(1, r + 1000, "SAT_DONE of satellite 0");
+    observe_results(valid);
+    check_irq("satellite 0 finished");
+    reg_write(A_IRQ_STATUS, 32'h7);
+    reg_write(A_IRQ_STATUS, 32'h0);
+    check_irq("SAT_DONE after writes of 0 to it");
+
+    // cleared one cycle before satellite 1: IRQ_N rises for one cycle
+    r = search_rise(enables, 1, 1, BIN_1MS_CYCLES_EXACT);
+    write_at_rise(r - 1, A_IRQ_STATUS, 32'h8);
+    model_satellite(1);
+    want.push_back(r + 1);
+    wait_rise(r + 20);
+    check_irq("cleared one cycle before satellite 1");
+
+    // cleared in the cycle of satellite 2: the event wins and IRQ_N stays low
+    r = search_rise(enables, 2, 1, BIN_1MS_CYCLES_EXACT);
+    write_at_rise(r, A_IRQ_STATUS, 32'h8);
+    model_satellite(2);
+    wait_rise(r + 20);
+    check_irq("cleared in the cycle of satellite 2");
+
+    // cleared one cycle after satellite 3: IRQ_N low for one cycle
+    reg_write(A_IRQ_STATUS, 32'h8);
+    check_irq("cleared before satellite 3");
+    r = search_rise(enables, 3, 1, BIN_1MS_CYCLES_EXACT);
+    model_satellite(3);
+    write_at_rise(r + 1, A_IRQ_STATUS, 32'h8);
+    want.push_back(r + 1);
+    observe_search_end("search with clears");
+    check_irq("cleared one cycle after satellite 3");
+    wait_rise(search_rise(enables, 8, 1, BIN_1MS_CYCLES_EXACT) + 2000);
+    check_falls(want, "clears around SAT_DONE");
+    observe_results(valid);
+    if (valid !== enables) fail($sformatf("valid bits %b after a search of %b", valid, enables));
+    check_irq("after the search with clears");
+  endtask
+
+  // ABORT after a satellite has finished: its valid bit and SAT_DONE stay, and
+  // the aborted satellite and the search set nothing
+  task automatic sat_done_abort();
+    logic [7:0] enables;
+    logic [7:0] valid;
+    int r;
+    int want[$];
+    reg_write(A_CONFIG, 32'h0);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'h8);
+    enables = 8'b0000_0011;
+    timed_start(enables);
+    valid_seen = 8'h0;
+    r = search_rise(enables, 0, 1, BIN_1MS_CYCLES_EXACT);
+    want.push_back(r + 1);
+    wait_irq_fall(1, r + 1000, "SAT_DONE of satellite 0");
+    observe_results(valid);
+    check_eq("valid bits after satellite 0", {24'h0, valid}, 32'h1);
+    write_at_rise(r + 15000, A_CONTROL, C_ABORT);
+    expect_reg(A_STATUS, 32'h0, status_bit(S_BUSY), "BUSY after ABORT");
+    check_irq("ABORT after satellite 0");
+    reg_write(A_IRQ_STATUS, 32'h8);
+    check_irq("SAT_DONE cleared after ABORT");
+    wait_rise(search_rise(enables, 8, 1, BIN_1MS_CYCLES_EXACT) + 2000);
+    check_falls(want, "aborted search");
+    check_irq("past the end of the aborted search");
+    observe_results(valid);
+    check_eq("valid bits after the aborted search", {24'h0, valid}, 32'h1);
+
+    // the next search runs whole
+    reg_write(A_IRQ_EN, 32'h9);
+    enables = 8'b0000_0010;
+    timed_start(enables);
+    valid_seen = 8'h0;
+    r = search_rise(enables, 1, 1, BIN_1MS_CYCLES_EXACT);
+    wait_irq_fall(1, r + 1000, "SAT_DONE of the search after ABORT");
+    want = '{r + 1};
+    check_falls(want, "search after ABORT");
+    observe_results(valid);
+    check_eq("valid bits of the search after ABORT", {24'h0, valid}, 32'h2);
+    observe_search_end("search after ABORT");
+    check_irq("search after ABORT");
+  endtask
+
+  // the soft reset in the cycles around a SAT_DONE and after a search, and RST_N
+  task automatic sat_done_resets();
+    logic [7:0] enables;
+    logic [7:0] valid;
+    int r;
+    int offsets[5] = '{-3, -2, -1, 0, 1};
+    reg_write(A_CONFIG, 32'h0);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'hF);
+    enables = 8'b0000_0001;
+    r = search_rise(enables, 0, 1, BIN_1MS_CYCLES_EXACT);
+
+    // The soft reset around a satellite's end: the search stops before it, the
+    // event falls in the soft reset's cycles and is lost, or comes before it
+    // and is cleared.
+    foreach (offsets[i]) begin
+      timed_start(enables);
+      valid_seen = 8'h0;
+      write_at_rise(r + offsets[i], A_CONTROL, C_SOFT_RESET);
+      expect_reg(A_STATUS, 32'h0, status_bit(S_BUSY), "BUSY after the soft reset");
+      check_irq($sformatf("soft reset %0d cycles from SAT_DONE", offsets[i]));
+      wait_rise(r + 2000);
+      counting = 1'b0;
+      check_irq($sformatf("2,000 cycles after a soft reset %0d cycles from SAT_DONE", offsets[i]));
+      observe_results(valid);
+      $display("soft reset %0d cycles from SAT_DONE: valid bits %b, IRQ_N falls %0d", offsets[i], valid, irq_falls.size());
+      valid_seen = 8'h0;
+    end
+
+    // soft reset after a whole search
+    timed_start(enables);
+    valid_seen = 8'h0;
+    wait_irq_fall(1, r + 1000, "SAT_DONE with every interrupt enabled");
+    observe_results(valid);
+    observe_search_end("search with every interrupt enabled");
+    check_irq("search with every interrupt enabled");
+    reg_write(A_CONTROL, C_SOFT_RESET);
+    check_irq("soft reset after a search");
+    counting = 1'b0;
+
+    // RST_N with SAT_DONE set and IRQ_N low
+    timed_start(enables);
+    valid_seen = 8'h0;
+    wait_irq_fall(1, r + 1000, "SAT_DONE before RST_N");
+    observe_results(valid);
+    observe_search_end("search before RST_N");
+    check_irq("search before RST_N");
+    counting = 1'b0;
+    rst_pulse();
+    check_irq("after RST_N");
+    check_reset_values("RST_N after SAT_DONE");
+  endtask
+
+  // SAT_DONE in a search, against host clears, and through ABORT, the soft
+  // reset and RST_N
+  task automatic run_sat_done();
+    timing_setup(32'h0);
+    sat_done_events();
+    sat_done_clears();
+    timing_setup(32'h0);
+    sat_done_abort();
+    sat_done_resets();
   endtask
 
   // watchdog
@@ -1681,6 +1974,7 @@ module oderzo_tb;
       "interlock": run_interlock();
       "multi": run_multi();
       "search_time": run_search_time();
+      "sat_done": run_sat_done();
       default: fail({"unknown test ", test_name});
     endcase
     #(1000.0);

@@ -119,6 +119,7 @@ module oderzo_core #(
   wire        cap_refused_event;
   wire        start_refused_event;
   wire        search_done_event;
+  wire        sat_done_event;
   wire [19:0] bin_cycles;
   wire [19:0] code_cycles;
   wire        soft_clear;
@@ -184,6 +185,7 @@ module oderzo_core #(
     .code_sat_event      (code_sat),
     .search_done_event   (search_done_event),
     .cap_done_event      (cap_done),
+    .sat_done_event      (sat_done_event),
     .bin_cycles          (bin_cycles),
     .code_cycles         (code_cycles),
     .sat_enable          (sat_enable),
@@ -517,6 +519,10 @@ module oderzo_core #(
     .rd_addr       (result_rd_addr),
     .rd_data       (result_rd_data)
   );
+
+  // The result file sets a satellite's valid bit on its last bin's end, with
+  // or without a store.
+  assign sat_done_event = result_bin_end & result_last_bin;
 
   // load port: one source at a time, each gated by its own enables
   wire [1:0]         ld_en = rs_ld_en | code_ld_en | prod_ld_en;

@@ -47,6 +47,7 @@ module reg_file (
   input             code_sat_event,
   input             search_done_event,
   input             cap_done_event,
+  input             sat_done_event,
   input      [19:0] bin_cycles,
   input      [19:0] code_cycles,
 
@@ -125,7 +126,7 @@ module reg_file (
   // the one of host_rdata stay open while rst_n is low, so that a reset that is
   // already low at power-up, with no falling edge, still clears their banks at
   // a clock edge.
-  reg  [2:0] irq_enable;
+  reg  [3:0] irq_enable;
   wire       config_load = reg_wr | ~rst_n;
   wire       config_clk;
 
@@ -140,7 +141,7 @@ module reg_file (
       scale_inv <= 11'h7E0;
       scale_code <= 11'h007;
       fe_en <= 1'b0;
-      irq_enable <= 3'd0;
+      irq_enable <= 4'd0;
     end else begin
       case (host_addr[3:0])
         4'h1: begin
@@ -148,7 +149,7 @@ module reg_file (
           coh_ms_m1 <= host_wdata[3:2];
           nbins_m1 <= host_wdata[6:4];
         end
-        4'h4: irq_enable <= host_wdata[2:0];
+        4'h4: irq_enable <= host_wdata[3:0];
         4'h6: scale_fwd <= host_wdata[10:0];
         4'h7: scale_inv <= host_wdata[10:0];
         4'h8: scale_code <= host_wdata[10:0];
@@ -184,19 +185,19 @@ module reg_file (
                              fft_ovf_event, start_refused_event, cap_refused_event};
   wire [5:0] sticky_clear = status_wr ? host_wdata[13:8] : 6'd0;
 
-  reg  [2:0] irq_status;
+  reg  [3:0] irq_status;
   reg        irq_active;
   wire error_event = cap_refused_event | start_refused_event | window_refused_event;
-  wire [2:0] irq_event = {error_event, cap_done_event, search_done_event};
-  wire [2:0] irq_clear = irq_status_wr ? host_wdata[2:0] : 3'd0;
+  wire [3:0] irq_event = {sat_done_event, error_event, cap_done_event, search_done_event};
+  wire [3:0] irq_clear = irq_status_wr ? host_wdata[3:0] : 4'd0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky <= 6'd0;
-      irq_status <= 3'd0;
+      irq_status <= 4'd0;
     end else if (clear) begin
       sticky <= 6'd0;
-      irq_status <= 3'd0;
+      irq_status <= 4'd0;
     end else begin
       sticky <= (sticky & ~sticky_clear) | sticky_event;
       irq_status <= (irq_status & ~irq_clear) | irq_event;
@@ -333,8 +334,8 @@ module reg_file (
       4'h0: reg_value = CHIP_ID;
       4'h1: reg_value = {25'd0, nbins_m1, coh_ms_m1, cap_ms_m1};
       4'h3: reg_value = {18'd0, sticky, 3'd0, fe_ready, start_pending, cap_valid, cap_busy, busy};
-      4'h4: reg_value = {29'd0, irq_enable};
-      4'h5: reg_value = {29'd0, irq_status};
+      4'h4: reg_value = {28'd0, irq_enable};
+      4'h5: reg_value = {28'd0, irq_status};
       4'h6: reg_value = {21'd0, scale_fwd};
       4'h7: reg_value = {21'd0, scale_inv};
       4'h8: reg_value = {21'd0, scale_code};
