@@ -33,10 +33,13 @@ set_output_delay -clock sclk -max 13.0 [get_ports MISO]
 set_output_delay -clock sclk -min 0.0 [get_ports MISO]
 
 # CS_N reaches only the asynchronous reset of the SPI frame logic, which it
-# releases while SCLK is idle. The release must land before the first SCLK
-# rise, half a period or more later, so it is bounded there and has no removal check.
+# releases while SCLK is idle. The release (CS_N falling) must land before the
+# first SCLK rise, half a period or more later, so it is bounded there and has
+# no removal check. CS_N rising may come right after a write's last SCLK rise,
+# so that edge keeps its hold check against the holding register and request
+# toggle, which the timer makes only with its reset-to-output arcs enabled.
 set_max_delay -ignore_clock_latency 25.0 -from [get_ports CS_N]
-set_false_path -hold -from [get_ports CS_N]
+set_false_path -hold -fall_from [get_ports CS_N]
 
 # resets and asynchronous inputs
 # RST_N is asserted asynchronously and released through the reset synchronizers,

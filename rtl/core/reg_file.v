@@ -159,7 +159,9 @@ module reg_file (
     end
   end
 
-  // CONTROL: soft reset wins over abort, abort over start and capture
+  // CONTROL: soft reset wins over abort, abort over start and capture. A
+  // capture written with the soft reset goes on to the sequencer, which
+  // refuses it as it does any request during the soft reset.
   wire control_wr = reg_wr & (host_addr[3:0] == 4'h2);
 
   always @(posedge clk or negedge rst_n) begin
@@ -172,7 +174,7 @@ module reg_file (
       soft_reset_cmd <= control_wr & host_wdata[2];
       abort_cmd <= control_wr & host_wdata[3] & ~host_wdata[2];
       start_cmd <= control_wr & host_wdata[0] & ~host_wdata[2] & ~host_wdata[3];
-      capture_cmd <= control_wr & host_wdata[1] & ~host_wdata[2] & ~host_wdata[3];
+      capture_cmd <= control_wr & host_wdata[1] & (host_wdata[2] | ~host_wdata[3]);
     end
   end
 

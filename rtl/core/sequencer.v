@@ -143,20 +143,38 @@ module sequencer (
 
   // capture request and interlock
   reg  capture_pin_last;
+  reg  [2:0] pin_armed;
   reg  cap_running;
+  reg  cap_refused_held;
   reg  [1:0] coh_q;
-  wire capture_request = capture_cmd | (capture_pin & ~capture_pin_last);
-  wire cap_accept = capture_request & fe_ready & ~cap_running & ~cap_busy & ~busy & ~datapath_clear;
+
+  // The CAPTURE synchronizer and capture_pin_last leave reset at 0, so a pin
+  // held high across RST_N would look like a rising edge. Edges count only once
+  // both hold a sample of the pin, from the third cycle after reset.
+  wire capture_edge = capture_pin & ~capture_pin_last & pin_armed[2];
+  wire capture_request = capture_cmd | capture_edge;
+  wire cap_accept = capture_request & fe_ready & ~cap_running & ~cap_busy & ~busy & ~datapath_clear & ~soft_reset_cmd;
   wire capture_live = cap_running | cap_accept;
   wire [1:0] cap_length_next = cap_accept ? cap_ms_m1 : cap_length_m1;
 
   wire start_refuse = busy | datapath_clear | (coh_ms_m1 > cap_length_next) | (~cap_valid & ~capture_live);
   wire start_defer = ~start_refuse & capture_live;
   wire start_now = ~start_refuse & ~capture_live;
-  wire search_go = (start_cmd & start_now) | (start_pending & cap_done);
+  wire start_held = start_pending | (start_cmd & start_defer);
+  wire search_go = (start_cmd & start_now) | (start_held & cap_done & ~abort_cmd & ~soft_reset_cmd);
 
   assign cap_busy_status = cap_running | cap_busy;
 
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pin_armed <= 3'd0;
+    else
+      pin_armed <= {pin_armed[1:0], 1'b1};
+  end
+
+  // A request refused in the soft reset's command cycle or its clear is held
+  // and reported in the first cycle after the clear, because the register
+  // file clears every flag while the clear lasts.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_pin_last <= 1'b0;
@@ -166,6 +184,7 @@ module sequencer (
       cap_abort <= 1'b0;
       cap_length_m1 <= 2'd3;
       start_pending <= 1'b0;
+      cap_refused_held <= 1'b0;
       cap_refused_event <= 1'b0;
       start_refused_event <= 1'b0;
     end else if (soft_clear) begin
@@ -174,35 +193,39 @@ module sequencer (
       cap_start <= 1'b0;
       cap_abort <= 1'b0;
       start_pending <= 1'b0;
+      cap_refused_held <= cap_refused_held | capture_request;
       cap_refused_event <= 1'b0;
       start_refused_event <= 1'b0;
     end else begin
       capture_pin_last <= capture_pin;
-      cap_start <= cap_accept & ~abort_cmd;
+      cap_start <= cap_accept;
       cap_abort <= abort_cmd & cap_running;
-      cap_refused_event <= capture_request & ~cap_accept & ~abort_cmd;
-      start_refused_event <= start_cmd & start_refuse & ~abort_cmd;
-
-      if (cap_accept & ~abort_cmd) begin
-        cap_running <= 1'b1;
-        cap_valid <= 1'b0;
-        cap_length_m1 <= cap_ms_m1;
-      end
+      cap_refused_held <= capture_request & soft_reset_cmd;
+      cap_refused_event <= (capture_request & ~cap_accept & ~soft_reset_cmd) | cap_refused_held;
+      start_refused_event <= start_cmd & start_refuse;
 
       if (cap_done) begin
         cap_running <= 1'b0;
         cap_valid <= 1'b1;
       end
 
-      if (start_cmd & start_defer & ~abort_cmd)
+      if (start_cmd & start_defer)
         start_pending <= 1'b1;
 
       if (cap_done)
         start_pending <= 1'b0;
 
+      // An ABORT stops the capture that runs in its cycle and drops a held
+      // start. A pin request in that cycle is ordered after it.
       if (abort_cmd) begin
         cap_running <= 1'b0;
         start_pending <= 1'b0;
+      end
+
+      if (cap_accept) begin
+        cap_running <= 1'b1;
+        cap_valid <= 1'b0;
+        cap_length_m1 <= cap_ms_m1;
       end
     end
   end
