@@ -14,7 +14,7 @@ CHIP_LEVEL := oderzo
 PARTITION_LEVELS := fft_engine
 CHECK_LEVELS := $(PARTITION_LEVELS) $(CHIP_LEVEL)
 SIGNOFF_CHECKS := flat-timing utilization ir-drop grid-current reset-x throughput clock-slew \
-	signal-layers
+	signal-layers cs-n-hold
 CHECK_PYTHON ?= python3
 
 # the specification's limits; the utilization target holds within a tolerance
@@ -94,10 +94,14 @@ clock-slew:
 signal-layers:
 	$(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) signal-layers-level
 
+# hold from CS_N rising at the SPI holding register, slow and fast corners
+cs-n-hold:
+	$(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) cs-n-hold-level
+
 # Each check on a bad input: a short clock and a wide hold margin, a layout
 # with few cells, drops over the limit, an overloaded rail, an output from a
 # register without reset, a slow bin, a clock-path slew limit and a core net
-# on TopMetal1.
+# on TopMetal1, and the hold exception on both edges of CS_N.
 CHECK_TEST := $(CHECKS_OUT)/test
 CASES := tests/cases
 signoff-scripts-test:
@@ -132,6 +136,11 @@ signoff-scripts-test:
 	  $(CHECK_PYTHON) flow/checks/throughput.py $(CASES)/throughput; \
 	expect_fail clock_slew '^FAIL clock_path_slew' \
 	  $(CHECK_PYTHON) flow/checks/clock_slew.py $(CASES)/clock_slew; \
+	sed -e 's/set_false_path -hold -fall_from \[get_ports CS_N\]/set_false_path -hold -from [get_ports CS_N]/' \
+	  constraints/oderzo.func.sdc > $(CHECK_TEST)/cs_n_both_edges.func.sdc; \
+	expect_fail cs_n_hold '^FAIL cs_n_hold/slow/hold_data: no timed hold path' \
+	  $(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) cs-n-hold-level CHECKS_OUT=$(CHECK_TEST) \
+	    HOLD_SDC=$(CHECK_TEST)/cs_n_both_edges.func.sdc; \
 	expect_fail signal_layers '^FAIL layers/core_net:' \
 	  $(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) signal-layers-level CHECKS_OUT=$(CHECK_TEST) \
 	    SIGNAL_DEF=$(CASES)/signal_layers/oderzo.def MACRO_LEFS="$(IO_LEF) $(call macro_lef,bondpad_70x70)"; \
@@ -223,6 +232,16 @@ grid-shapes-level:
 	@GRID_DEF=$(BUILD)/6_final.def GRID_SHAPES=$(CHECKS_OUT)/$(LEVEL)/grid_shapes.txt \
 	  $(VIEW_RUN) flow/checks/grid_shapes.tcl > $(CHECKS_OUT)/$(LEVEL)/grid_shapes.log 2>&1 \
 	  || { grep -E '^FAIL' $(CHECKS_OUT)/$(LEVEL)/grid_shapes.log; exit 1; }
+
+HOLD_SDC ?= $(SDC_FUNC)
+.PHONY: cs-n-hold-level
+cs-n-hold-level:
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
+	@for corner in slow fast; do \
+	  HOLD_CORNER=$$corner HOLD_SDC=$(HOLD_SDC) HOLD_REPORTS=$(CHECKS_OUT)/$(LEVEL) \
+	    $(PNR_RUN) flow/checks/cs_n_hold.tcl 2>&1 || true; \
+	done | tee $(CHECKS_OUT)/$(LEVEL)/cs_n_hold.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(LEVEL)/cs_n_hold.log 2
 
 SIGNAL_DEF ?= $(BUILD)/6_final.def
 signal-layers-level:
