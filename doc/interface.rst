@@ -41,7 +41,8 @@ Pins
      - in
      - east
      - a rising edge requests a capture (asynchronous, held high or low for at
-       least two CORE_CLK periods)
+       least two CORE_CLK periods); a level held across the release of RST_N
+       is not an edge
    * - SCLK
      - in
      - east
@@ -121,8 +122,9 @@ at the fourth CORE_CLK rise after that edge when the edge comes half a core
 cycle before a CORE_CLK rise. An edge nearer a rise may land one rise earlier
 or later, as the request's synchronizer resolves. A read request leaves the SPI side on the header's
 last bit, and the answer returns after about 10 core cycles, well inside the 8
-dummy bits at 20 MHz. In a burst the next word is requested on the first
-rising edge of each word. MISO is 0 during the header and the dummy bits, in
+dummy bits at 20 MHz. Each data word of a read frame, the last too, requests
+the next address on its first rising edge, and that request counts as a host
+read. MISO is 0 during the header and the dummy bits, in
 write frames and while CS_N is high.
 
 Register map
@@ -359,8 +361,8 @@ IRQ_N is low while any bit of IRQ_STATUS that IRQ_EN enables is set, and it
 follows a change of either register one core cycle later. Writing 1 to a bit of
 IRQ_STATUS clears it and writing 0 leaves it alone. If an event comes in the
 cycle of the clearing write, the event wins and the bit stays set. RST_N clears
-both registers. The soft reset clears IRQ_STATUS and keeps IRQ_EN, and an event
-during its four core cycles is lost.
+both registers. The soft reset clears IRQ_STATUS and keeps IRQ_EN, and other
+events during its four core cycles are lost.
 
 SAT_DONE is set in the same cycle as a satellite's valid bit (RESULT word 0,
 bit 31), at the end of the satellite's last bin, so the host can read each
@@ -417,7 +419,8 @@ Assistance
      - first sample of the search
 
 Words 6 and 7 of each satellite read 0, and so do the bits that no field
-uses. The assistance is not reset. The search must stay inside the captured
+uses. RST_N clears the assistance to 0, and the soft reset keeps it. The
+search must stay inside the captured
 samples: START + COH_MS x 2048 x STEP must not exceed CAP_MS x 4092, and
 COH_MS must not exceed the length of the last accepted capture.
 
@@ -461,7 +464,7 @@ Results
 
 A search start clears every valid bit. A satellite that the search does not
 enable keeps its older words with the valid bit clear. The soft reset keeps
-the results.
+the results. RST_N clears every result word to 0.
 
 Where requests meet
 -------------------
@@ -479,7 +482,8 @@ Where requests meet
      - refused, STATUS.CAP_REFUSED set
    * - START during a capture
      - held, STATUS.START_PENDING set, the search starts when the capture ends
-   * - START during a search, or with no valid capture, or COH_MS over CAP_MS
+   * - START during a search, or with no valid capture, or COH_MS over the
+       length of the last accepted capture
      - refused, STATUS.START_REFUSED set
    * - Host write to TWID during a search
      - dropped, STATUS.WINDOW_REFUSED set
@@ -498,10 +502,13 @@ Where requests meet
      - the transfer completes; the soft reset does not touch the SPI path, and
        a write that lands after it is taken
    * - CAPTURE or CONTROL.CAPTURE during a soft reset
-     - refused, STATUS.CAP_REFUSED set
+     - refused, STATUS.CAP_REFUSED and IRQ_STATUS.ERROR set
    * - SOFT_RESET, ABORT, START and CAPTURE in one CONTROL write
      - SOFT_RESET wins over ABORT, which wins over START and CAPTURE; CAPTURE
-       with START accepts the capture and holds the start until it ends
+       with START accepts the capture and holds the start until it ends; a
+       losing START, and a CAPTURE that loses to ABORT, are dropped without a
+       flag; a CAPTURE written with SOFT_RESET is refused as during a soft
+       reset
    * - START while a start is held
      - held again, with the settings latched anew, and no flag
    * - A sticky event in the cycle that the host clears the same bit
@@ -510,10 +517,15 @@ Where requests meet
      - the sequencer and datapath are cleared, no SEARCH_DONE; satellites
        already finished keep their valid results
    * - ABORT during a capture
-     - the capture stops, CAP_VALID stays 0 and there is no CAP_DONE
+     - the capture stops, CAP_VALID stays 0 and there is no CAP_DONE, and a
+       held start is dropped
    * - RST_N during an SPI frame
      - the frame is lost; CS_N must be high when RST_N rises
    * - SPI frame while RST_N is low
      - ignored; MISO stays 0
    * - CS_N rising right after a write's last edge
      - the write is taken
+
+ABORT and SOFT_RESET stop a running capture or search within two core cycles
+after the write lands, and a valid bit or event set in those cycles stands. A
+capture request in the five core cycles after ABORT lands may be refused.

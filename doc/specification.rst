@@ -121,7 +121,9 @@ saturation that changes a value sets a sticky flag.
      - cos in ``[31:16]``, sin in ``[15:0]``, signed Q2.14, so that 1.0 is
        16384 exactly
    * - CODE word
-     - {re[7:0], im[7:0]}, the conjugated code spectrum
+     - {re[7:0], im[7:0]}, the conjugated code spectrum, re =
+       ``sat8(rsh(X_re, FFT_W-8))``, im = ``-sat8(rsh(X_im, FFT_W-8))``;
+       -(-128) becomes 127 and sets CODE_SAT
    * - COH word
      - {re[15:0], im[15:0]}, saturating coherent sums
    * - Code-phase position
@@ -313,10 +315,11 @@ accepted and writes ``(CAP_MS x 4092 + 7) / 8`` words (512, 1,023, 1,535 and
 2,046 words for 1 to 4 ms). Sample ``n`` of the capture lies in word ``n >> 3``,
 in CAP0 below word 1,024 and in CAP1 above.
 
-A capture is requested by a rising edge of CAPTURE or by CONTROL.CAPTURE. It is
-accepted only when the ``fe_clk`` domain reports that it is out of reset and no
-capture or search is running. Otherwise it is refused and STATUS.CAP_REFUSED is
-set.
+A capture is requested by a rising edge of CAPTURE or by CONTROL.CAPTURE. A
+CAPTURE edge and CONTROL.CAPTURE that reach the core in one cycle are one
+request. It is accepted only when the ``fe_clk`` domain reports that it is out
+of reset and no capture or search is running. Otherwise it is refused and
+STATUS.CAP_REFUSED is set. CAP_MS is taken when a capture is accepted.
 
 Resampler
 ~~~~~~~~~
@@ -334,9 +337,10 @@ a START of 0.
 
 The carrier NCO starts each bin with phase 0 and frequency ``F0 + b x DF`` for
 bin ``b`` (cycles per point times 2^32). Each point adds the frequency to the
-phase and the rate to the 48-bit frequency, so the NCO follows a linear
-Doppler drift. Every sample of point ``p`` is wiped with the phase of point
-``p``. The top three phase bits select a rotation in 45 degree steps, centred
+phase and the rate to the 48-bit frequency, both from the point's own values:
+``phase(p+1) = phase(p) + freq(p)[47:16]``, ``freq(p+1) = freq(p) + RATE``.
+So the NCO follows a linear Doppler drift. Every sample of point ``p`` is
+wiped with the phase of point ``p``. The top three phase bits select a rotation in 45 degree steps, centred
 in each step:
 
 .. list-table::
@@ -416,7 +420,7 @@ sums. A bin of N coherent milliseconds runs as follows.
        the inverse transform's input
    * - only (N = 1)
      - written back
-     - FFT word = P, two bins per cycle
+     - FFT word = P, narrowed as a coherent sum, two bins per cycle
 
 In the last pass each cycle reads two FFT words and writes back the two read
 ``Lp`` cycles earlier. The pass visits the word pairs in the order of the
@@ -432,7 +436,8 @@ Peak and noise search
 
 The inverse transform runs in stream mode, and the search takes both points of
 each cycle (point ``a`` first, then ``a + 1024``). Power is ``re^2 + im^2``. The
-search keeps the six largest powers with their point indices, sorted. A new
+search keeps the six largest powers with their point indices, sorted. The list
+starts each bin empty. A new
 point goes in before the first entry with a smaller power, so that of equal
 powers the earlier one stays ahead, and the seventh entry falls off. The
 peak is the first entry. The second peak is the first entry whose circular
@@ -448,10 +453,10 @@ Sequencer and cycle budget
 CONTROL.START latches CONFIG, the scale settings and the assistance, clears
 every result's valid bit and runs the satellites with EN set in order 0 to 7.
 A start is refused (STATUS.START_REFUSED) during a search, when no capture is
-valid, or when COH_MS is longer than CAP_MS. A start during a capture is held
-(STATUS.START_PENDING) and runs when the capture ends. A capture request during
-a search is refused, so a search never reads samples that a capture is still
-writing.
+valid, or when COH_MS is longer than the last accepted capture. A start during
+a capture is held (STATUS.START_PENDING) and runs when the capture ends. A
+capture request during a search is refused, so a search never reads samples
+that a capture is still writing.
 
 .. list-table::
    :header-rows: 1
@@ -493,12 +498,15 @@ last CODE write.
 
 The fill between passes is fixed, so a search's length is exact. CODE_CYCLES
 reads 12,309, and BIN_CYCLES 24,638, 36,961, 51,336 and 65,711 for 1 to 4
-coherent milliseconds. From the clock edge that takes the START write, the
-sequencer reaches satellite 0 after 1 cycle. A satellite without EN takes 1
-cycle, and an enabled one takes CODE_CYCLES + 9 + NBINS x (BIN_CYCLES + 1)
-cycles and sets its valid bit in its last cycle. SEARCH_DONE is set 2 cycles
-after the last satellite, and IRQ_N falls one cycle later. Each host read of
-the assistance window while a satellite reads its assistance words delays the
+coherent milliseconds. A satellite without EN takes 1 cycle, and an enabled
+one CODE_CYCLES + 9 + NBINS x (BIN_CYCLES + 1) cycles. Counting the rise at
+which the START write lands as rise 0, the sequencer reaches satellite 0 at
+rise 1. A satellite reached at rise r with a length of n cycles sets its valid
+bit and SAT_DONE at rise r + n. SEARCH_DONE is set 2 rises after the last
+satellite ends, and IRQ_N falls at the next rise. For example, with satellite
+0 enabled for one 1 ms bin and the seven others disabled, the valid bit is set
+at rise 36,958 and SEARCH_DONE at 36,967, and IRQ_N falls at 36,968. Each
+host read of the assistance window while a satellite reads its assistance words delays the
 search by one cycle. The testbench's ``search_time`` run checks these figures
 over one satellite and over three.
 
@@ -615,10 +623,17 @@ and scan enable.
      - Timing, in cycles from the cycle a request is presented
    * - ``fft_start``
      - ``fft_busy`` rises in the next cycle; the first bank read is 3 cycles
-       after the start, and the last write 11,280 cycles after the first read
+       after the start, and the last write 11,279 cycles after the first read
    * - ``fft_done``
-     - one cycle after the last write (after the last ``fo_`` word in stream
-       mode), in the cycle that ``fft_busy`` falls
+     - 11,283 cycles after ``fft_start``, 11,282 in stream mode; one cycle
+       after the last write (after the last ``fo_`` word in stream mode), in
+       the cycle that ``fft_busy`` falls; it lasts one cycle
+   * - ``fft_clear``
+     - ends a transform at the next edge (``fft_busy``, ``fft_done``,
+       ``fo_valid`` and ``fft_ovf`` low) and ignores an ``fft_start`` in its
+       cycle
+   * - ``fft_ovf_clear``
+     - clears ``fft_ovf``, and an overflow in its cycle wins
    * - ``ld_``
      - the word is written at the end of the second cycle after it is
        presented; a read presented in the next cycle already sees it
@@ -629,7 +644,8 @@ and scan enable.
        next cycle
    * - ``fo_``
      - one pair per cycle, from the registers that would otherwise feed the
-       write-back
+       write-back; ``fo_index`` is ``j`` for the forward pair ``2j``,
+       ``2j+1``, and ``a`` for the inverse pair ``a``, ``a+1024``
 
 ``rd_data`` and ``fo_data`` are 0 in a cycle whose valid bit is low. The two
 lanes of ``ld_`` and of ``rd_`` must address different banks in one cycle, and ``ld_`` and ``rd_`` together must address four different banks. The
