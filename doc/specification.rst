@@ -559,8 +559,9 @@ Resets
      - clears the sequencer and datapath in ``core_clk`` synchronously and stops
        any capture or search; CONFIG, the scale settings, FE_CTRL, IRQ_EN, the
        assistance, TWID and the results are kept; STATUS flags, IRQ_STATUS and
-       the cycle counters are cleared; the ``fe_clk`` and ``sclk`` domains are not
-       touched
+       the cycle counters are cleared, and a capture request refused during it
+       sets CAP_REFUSED and ERROR once it ends; the ``fe_clk`` and ``sclk``
+       domains are not touched
    * - CS_N high
      - one SCLK period between frames
      - holds the SPI bit counter and shift register in reset; the holding
