@@ -45,7 +45,7 @@ signoff:
 # power of each level's sign-off run by unit and kind of cell; SIGNOFF_DIR
 # may point at the sign-off runs of another build
 SIGNOFF_DIR ?= build/signoff
-POWER_LEVELS ?= fft_engine oderzo oderzo_eco oderzo_metal_eco
+POWER_LEVELS ?= fft_engine oderzo oderzo_eco
 POWER_TABLE ?= build/power/power_table.rst
 POWER_TITLE ?= Power by unit and kind of cell
 PYTHON_EXE ?= python3
@@ -374,8 +374,6 @@ include doc/doc.mk
 # the engineering change on the signed-off chip (make eco-src, eco-synth, eco, eco-equivalence)
 include eco/eco.mk
 
-# the metal-only change on spare cells (make metal-eco-src, metal-eco-synth, metal-eco, ...)
-include eco/metal_eco.mk
 
 # equivalence with release 1.0's RTL (make equivalence-release, equivalence-release-cases)
 include tools/equivalence_release.mk

@@ -6,7 +6,7 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f Makefile -f $(HANDOFF_MK)
 
 ifndef LEVEL
 
-HANDOFF_LEVELS ?= oderzo oderzo_eco oderzo_metal_eco fft_engine
+HANDOFF_LEVELS ?= oderzo oderzo_eco fft_engine
 HANDOFF_OUT := build/handoff
 HANDOFF_CORNERS := slow typ fast
 
@@ -14,12 +14,6 @@ HANDOFF_CORNERS := slow typ fast
 # chip's settings and constraints.
 HANDOFF_FLOW_oderzo_eco := oderzo
 HANDOFF_HINT_oderzo_eco := finish the ECO chip into build/oderzo_eco first
-HANDOFF_FLOW_oderzo_metal_eco := oderzo
-HANDOFF_HINT_oderzo_metal_eco := run make metal-eco and make mask-compare first
-
-# A metal-only change also hands off its changed masks, from the mask
-# comparison against its base, which must have passed.
-HANDOFF_MASKS_oderzo_metal_eco := build/checks/oderzo/mask_compare.log
 
 # a name's flow level, and a setting from its config.mk
 handoff_flow = $(or $(HANDOFF_FLOW_$(1)),$(1))

@@ -1,5 +1,7 @@
 # The metal-only change on the signed-off chip (eco/sat_done.patch): spare
-# cells wired to the new function by Metal1 to Metal5 and Via1 to Via4 alone
+# cells wired to the new function by Metal1 to Metal5 and Via1 to Via4 alone.
+# It runs at commit 36d6f45. The chip has carried SAT_DONE in its RTL since,
+# so the Makefile no longer builds this configuration.
 include = "signoff/oderzo.limits.toml"
 
 # Sign-off reads a design's files from the project's root, so the patched

@@ -33,14 +33,6 @@ step eco make eco
 step eco_equivalence make eco-equivalence
 step signoff_oderzo_eco make signoff-eco
 
-# the metal-only change on the chip's spare cells, its sign-off and its masks
-step metal_eco make metal-eco
-step metal_eco_equivalence make metal-eco-equivalence
-step metal_eco_buffer_case make metal-eco-buffer-test
-step signoff_oderzo_metal_eco make signoff-metal-eco
-step mask_compare make mask-compare
-step mask_compare_bad_inputs make mask-compare-test
-
 # the project's own checks
 step scan_sim_fft_engine make scan-sim-fft_engine
 step scan_sim_oderzo make scan-sim-oderzo
@@ -56,13 +48,6 @@ step flat_timing_oderzo_eco make flat-timing-eco
 step ir_drop_oderzo_eco make ir-drop-eco
 step grid_current_oderzo_eco make grid-current-eco
 step reset_x_oderzo_eco make reset-x-eco
-step scan_sim_oderzo_metal_eco make metal-eco-scan-sim
-step signal_layers_oderzo_metal_eco make metal-eco-signal-layers
-step utilization_oderzo_metal_eco make metal-eco-utilization
-step flat_timing_oderzo_metal_eco make metal-eco-flat-timing
-step ir_drop_oderzo_metal_eco make metal-eco-ir-drop
-step grid_current_oderzo_metal_eco make metal-eco-grid-current
-step reset_x_oderzo_metal_eco make metal-eco-reset-x
 
 # spare clusters of both levels, and the placement check on bad copies of the chip's
 step spare_report_fft_engine make spare-report-fft_engine
