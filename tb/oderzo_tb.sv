@@ -124,6 +124,7 @@ module oderzo_tb;
   int fe_mode;
   int fe_edge;
   realtime fe_edge_time;
+  realtime fe_edge_times[256];
   event fe_rise;
 
   logic [31:0] drive_words[2048];
@@ -171,6 +172,7 @@ module oderzo_tb;
       FE_CLK = 1'b1;
       fe_edge++;
       fe_edge_time = $realtime;
+      fe_edge_times[fe_edge % 256] = $realtime;
       ->fe_rise;
       d = 2.0 + $urandom_range(1080, 0) / 10.0;
       #(d);
@@ -849,6 +851,29 @@ module oderzo_tb;
       #(100.0);
       expect_reg(A_STATUS, 32'h0, 32'hFFFF_FFEF, $sformatf("STATUS after RST_N in a CAPTURE edge, step %0d", k));
     end
+
+    // CAPTURE held high through RST_N
+    CAPTURE = 1'b1;
+    #(500.0);
+    rst_pulse();
+    #(3000.0);
+    wait_status(status_bit(S_FE_READY), status_bit(S_FE_READY), 20.0, "FE_READY with CAPTURE held high");
+    read_burst(A_STATUS, 3);
+    $display("CAPTURE held high through RST_N: STATUS %h, IRQ_STATUS %h", rbuf[0], rbuf[2]);
+    check_eq("STATUS with CAPTURE held high through RST_N", rbuf[0], status_bit(S_FE_READY));
+    check_eq("IRQ_STATUS with CAPTURE held high through RST_N", rbuf[2], 32'h0);
+    reg_write(A_STATUS, STICKY);
+    reg_write(A_IRQ_STATUS, 32'hF);
+
+    // a rising edge after it
+    CAPTURE = 1'b0;
+    #(200.0);
+    CAPTURE = 1'b1;
+    #(200.0);
+    CAPTURE = 1'b0;
+    expect_reg(A_STATUS, status_bit(S_CAP_BUSY) | status_bit(S_FE_READY), 32'hFFFF_FFFF, "CAPTURE rising after being held through RST_N");
+    reg_write(A_CONTROL, C_ABORT);
+
     fe_start();
     calibrate();
     quick_capture_check("capture at the end");
@@ -1460,7 +1485,7 @@ module oderzo_tb;
     load_case({cases, "/bin_1ms"}, ok);
     if (!ok) return;
     apply_case(1'b1);
-    capture(case_cap_ms, 1'b1, first);
+    measured_capture(case_cap_ms, 1'b1, first);
     // requests during a search
     reg_write(A_STATUS, STICKY);
     reg_write(A_IRQ_STATUS, 32'h7);
@@ -1529,6 +1554,10 @@ module oderzo_tb;
     fe_start();
     calibrate();
     run_case({cases, "/multi_1ms"}, 1'b0, 1'b1, ok);
+    // requests in the cycles where a capture ends, an ABORT or a soft reset acts
+    find_pin_lead();
+    capture_end_requests();
+    requests_in_clears();
   endtask
 
   // Search length. A host write is taken at the fourth CORE_CLK rise after its
@@ -1929,6 +1958,280 @@ module oderzo_tb;
     timing_setup(32'h0);
     sat_done_abort();
     sat_done_resets();
+  endtask
+
+  // ---------------------------------------------------------------- requests that meet
+
+  // count_rises from the next CORE_CLK rise, with no START
+  task automatic count_from_now();
+    counting = 1'b0;
+    repeat (2) @(posedge CORE_CLK);
+    start_edge = $realtime;
+    rises = 0;
+    irq_falls.delete();
+    counting = 1'b1;
+    fork
+      count_rises();
+    join_none
+  endtask
+
+  // count_rises rise that first follows time t
+  task automatic rise_after(input realtime t, output int r);
+    @(posedge CORE_CLK);
+    #(1.0);
+    r = rises + $rtoi($floor((t - core_rise_time) / core_period)) + 1;
+  endtask
+
+  // time of FE edge e, recorded or predicted from the mean of the last 255 periods
+  function automatic realtime fe_time(input int e);
+    real period;
+    if (e <= fe_edge) return fe_edge_times[e % 256];
+    period = (fe_edge_time - fe_edge_times[(fe_edge + 1) % 256]) / 255.0;
+    return fe_edge_time + (e - fe_edge) * period;
+  endfunction
+
+  // CAPTURE pulse rising half a cycle after rise r
+  task automatic capture_pulse_at(input int r);
+    if (rises >= r) fail($sformatf("bench: CAPTURE pulse for rise %0d planned in the past", r));
+    wait (rises >= r);
+    #(core_period / 2.0);
+    CAPTURE = 1'b1;
+    #(100.0);
+    CAPTURE = 1'b0;
+  endtask
+
+  // Rises from the FE edge of a capture's last sample to IRQ_STATUS.CAP_DONE,
+  // counted from the first rise after that edge.
+  int cap_done_lag;
+
+  task automatic measured_capture(input int ms, input bit use_case, output int first);
+    int last;
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_IRQ_EN, 32'h2);
+    count_from_now();
+    capture(ms, use_case, first);
+    wait_irq_fall(1, rises + 1000, "CAP_DONE of a timed capture");
+    rise_after(fe_time(first + 8 * cap_words(ms) - 1), last);
+    counting = 1'b0;
+    cap_done_lag = irq_falls.size() > 0 ? irq_falls[0] - 1 - last : 0;
+    $display("CAP_DONE is set %0d rises after the FE edge of a capture's last sample", cap_done_lag);
+  endtask
+
+  // Rise of CAP_DONE for a 1 ms capture from FE edge `first`. It is known 12
+  // FE edges before the last sample, about 300 rises ahead, which leaves room
+  // for a write to be placed before it.
+  task automatic cap_done_rise(input int first, output int r);
+    int last;
+    last = first + 8 * cap_words(1) - 1;
+    wait_fe_edge(last - 12);
+    rise_after(fe_time(last), r);
+    r += cap_done_lag;
+  endtask
+
+  task automatic check_cap_done_rise(input int r, input string what);
+    wait_irq_fall(1, r + 200, what);
+    if (irq_falls.size() > 0 && irq_falls[0] != r + 1) fail($sformatf("bench: %s: CAP_DONE at rise %0d, planned for %0d", what, irq_falls[0] - 1, r));
+  endtask
+
+  // CAPTURE pulse placement. A pulse raised half a cycle after rise L - pin_lead
+  // requests in the cycle of a CONTROL write taken at rise L. It is found
+  // against CONTROL.CAPTURE, because two requests in one cycle start one
+  // capture with no flag, while in different cycles one of them is refused.
+  int pin_lead;
+
+  task automatic find_pin_lead();
+    logic [31:0] s;
+    int hits[$];
+    count_from_now();
+    for (int k = 0; k <= 5; k++) begin
+      int land;
+      land = rises + 300;
+      fork
+        write_at_rise(land, A_CONTROL, C_CAPTURE);
+        capture_pulse_at(land - k);
+      join
+      read_status(s);
+      if (s[S_CAP_BUSY] !== 1'b1) fail($sformatf("bench: CAPTURE pulse %0d rises before a CONTROL.CAPTURE write: STATUS %h", k, s));
+      if (s[S_CAP_REFUSED] === 1'b0) hits.push_back(k);
+      reg_write(A_CONTROL, C_ABORT);
+      reg_write(A_STATUS, STICKY);
+      reg_write(A_IRQ_STATUS, 32'hF);
+    end
+    if (hits.size() == 1) begin
+      pin_lead = hits[0];
+    end else begin
+      fail($sformatf("bench: CAPTURE pulses meet a CONTROL.CAPTURE write at leads %p, expected one", hits));
+      pin_lead = 2;
+    end
+    $display("a CAPTURE pulse half a cycle after rise L - %0d requests in the cycle of a write taken at rise L", pin_lead);
+  endtask
+
+  // Writes taken at rise E - 1, where E sets CAP_DONE of a 1 ms capture, and
+  // CAPTURE in the cycle of an ABORT with nothing running
+  task automatic capture_end_requests();
+    logic [31:0] s;
+    int r;
+    int p;
+    int first;
+    int e;
+    string what;
+
+    // one satellite, two 1 ms bins
+    reg_write(A_CONFIG, 32'h10);
+    wbuf[0] = 32'h82;
+    wbuf[1] = 32'h1FF_8000;
+    wbuf[2] = 32'h0;
+    wbuf[3] = 32'h0020_0000;
+    wbuf[4] = 32'h0;
+    wbuf[5] = 32'h0;
+    write_burst(A_ASSIST, 6);
+    for (int sat = 1; sat < 8; sat++) reg_write(A_ASSIST + 8 * sat, 32'h0);
+    reg_write(A_IRQ_EN, 32'h2);
+    reg_write(A_IRQ_STATUS, 32'hF);
+    reg_write(A_STATUS, STICKY);
+    count_from_now();
+
+    // START with CAPTURE at E - 1: capture refused, search started at the end
+    what = "START with CAPTURE taken 1 rise before CAP_DONE";
+    r = edge_in_slot(fe_edge + 16, 4);
+    first = r + cap_lead;
+    raise_capture_at(r);
+    cap_done_rise(first, e);
+    write_at_rise(e - 1, A_CONTROL, C_START | C_CAPTURE);
+    check_cap_done_rise(e, what);
+    read_burst(A_STATUS, 3);
+    $display("%s: STATUS %h, IRQ_STATUS %h", what, rbuf[0], rbuf[2]);
+    check_eq({what, ": STATUS"}, rbuf[0], status_bit(S_BUSY) | status_bit(S_CAP_VALID) | status_bit(S_FE_READY) | status_bit(S_CAP_REFUSED));
+    check_eq({what, ": IRQ_STATUS"}, rbuf[2], 32'h6);
+    if (rbuf[0][S_BUSY]) reg_write(A_CONTROL, C_ABORT);
+    reg_write(A_STATUS, STICKY);
+    reg_write(A_IRQ_STATUS, 32'hF);
+
+    // ABORT with nothing running meets a CAPTURE pulse: the capture is taken
+    what = "CAPTURE in the cycle of an ABORT with nothing running";
+    irq_falls.delete();
+    r = edge_in_slot(fe_edge + 16, 4);
+    rise_after(fe_time(r) + 20.0, p);
+    fork
+      write_at_rise(p + pin_lead, A_CONTROL, C_ABORT);
+      capture_pulse_at(p);
+    join
+    read_burst(A_STATUS, 3);
+    $display("%s: STATUS %h, IRQ_STATUS %h", what, rbuf[0], rbuf[2]);
+    check_eq({what, ": STATUS"}, rbuf[0], status_bit(S_CAP_BUSY) | status_bit(S_FE_READY));
+    check_eq({what, ": IRQ_STATUS"}, rbuf[2], 32'h0);
+    if (rbuf[0][S_CAP_BUSY] !== 1'b1) begin
+      r = edge_in_slot(fe_edge + 16, 4);
+      raise_capture_at(r);
+    end
+    first = r + cap_lead;
+
+    // START at E - 1: held, and the search runs to SEARCH_DONE
+    what = "START taken 1 rise before CAP_DONE";
+    cap_done_rise(first, e);
+    write_at_rise(e - 1, A_CONTROL, C_START);
+    check_cap_done_rise(e, what);
+    read_status(s);
+    check_eq({what, ": STATUS"}, s, status_bit(S_BUSY) | status_bit(S_CAP_VALID) | status_bit(S_FE_READY));
+    if (s[S_BUSY]) begin
+      wait_status(status_bit(S_BUSY), 32'h0, 1000.0, {what, ": search end"});
+      read_burst(A_STATUS, 3);
+      $display("%s: STATUS %h as the capture ends, IRQ_STATUS %h after the search", what, s, rbuf[2]);
+      check_eq({what, ": IRQ_STATUS after the search"}, rbuf[2], 32'hB);
+      expect_reg(A_RESULT, 32'h8000_0000, 32'h8000_0000, {what, ": result 0 valid"});
+    end else begin
+      $display("%s: STATUS %h as the capture ends", what, s);
+    end
+    reg_write(A_IRQ_STATUS, 32'hF);
+
+    // ABORT at E - 1 with a START held: the capture ends whole and no search runs
+    what = "ABORT taken 1 rise before CAP_DONE with a START held";
+    irq_falls.delete();
+    r = edge_in_slot(fe_edge + 16, 4);
+    first = r + cap_lead;
+    raise_capture_at(r);
+    reg_write(A_CONTROL, C_START);
+    read_status(s);
+    if (s[S_START_PENDING] !== 1'b1 || s[S_CAP_BUSY] !== 1'b1) fail($sformatf("%s: STATUS %h before the ABORT", what, s));
+    cap_done_rise(first, e);
+    write_at_rise(e - 1, A_CONTROL, C_ABORT);
+    check_cap_done_rise(e, what);
+    read_burst(A_STATUS, 3);
+    s = rbuf[0];
+    check_eq({what, ": STATUS"}, s, status_bit(S_CAP_VALID) | status_bit(S_FE_READY));
+    check_eq({what, ": IRQ_STATUS"}, rbuf[2], 32'h2);
+    $display("%s: STATUS %h, IRQ_STATUS %h", what, s, rbuf[2]);
+    expect_reg(A_RESULT, 32'h8000_0000, 32'h8000_0000, {what, ": result 0 still valid"});
+    if (s[S_BUSY]) reg_write(A_CONTROL, C_ABORT);
+    reg_write(A_STATUS, STICKY);
+    reg_write(A_IRQ_STATUS, 32'hF);
+  endtask
+
+  // STATUS and IRQ_STATUS after a CAPTURE pulse placed c cycles from the
+  // command cycle of a CONTROL write
+  task automatic pulse_with_write(input int c, input logic [31:0] data, output logic [31:0] status, output logic [31:0] irq);
+    int land;
+    land = rises + 300;
+    fork
+      write_at_rise(land, A_CONTROL, data);
+      capture_pulse_at(land - pin_lead + c);
+    join
+    read_burst(A_STATUS, 3);
+    status = rbuf[0];
+    irq = rbuf[2];
+    reg_write(A_STATUS, STICKY);
+    reg_write(A_IRQ_STATUS, 32'hF);
+  endtask
+
+  // CAPTURE requests in the cycle of an ABORT and in the command and clear
+  // cycles of a soft reset; c counts cycles from the command cycle
+  task automatic requests_in_clears();
+    logic [31:0] s;
+    logic [31:0] irq;
+    logic [31:0] refused;
+    string what;
+    refused = status_bit(S_CAP_VALID) | status_bit(S_FE_READY) | status_bit(S_CAP_REFUSED);
+
+    // ABORT of a search
+    for (int c = -1; c <= 0; c++) begin
+      reg_write(A_CONTROL, C_START);
+      pulse_with_write(c, C_ABORT, s, irq);
+      what = $sformatf("CAPTURE %0d cycles from an ABORT of a search", c);
+      $display("%s: STATUS %h, IRQ_STATUS %h", what, s, irq);
+      check_eq({what, ": STATUS"}, s, refused);
+      check_eq({what, ": IRQ_STATUS"}, irq, 32'h4);
+    end
+
+    // soft reset with a stored capture: refused, flagged once it is over
+    for (int c = 0; c <= 4; c++) begin
+      pulse_with_write(c, C_SOFT_RESET, s, irq);
+      what = $sformatf("CAPTURE %0d cycles into a soft reset", c);
+      $display("%s: STATUS %h, IRQ_STATUS %h", what, s, irq);
+      check_eq({what, ": STATUS"}, s, refused);
+      check_eq({what, ": IRQ_STATUS"}, irq, 32'h4);
+    end
+    reg_write(A_CONTROL, C_SOFT_RESET | C_CAPTURE);
+    read_burst(A_STATUS, 3);
+    what = "CONTROL.CAPTURE with SOFT_RESET";
+    $display("%s: STATUS %h, IRQ_STATUS %h", what, rbuf[0], rbuf[2]);
+    check_eq({what, ": STATUS"}, rbuf[0], refused);
+    check_eq({what, ": IRQ_STATUS"}, rbuf[2], 32'h4);
+    reg_write(A_STATUS, STICKY);
+    reg_write(A_IRQ_STATUS, 32'hF);
+
+    // one cycle before the soft reset: refused, or taken and stopped
+    pulse_with_write(-1, C_SOFT_RESET, s, irq);
+    $display("CAPTURE 1 cycle before a soft reset: STATUS %h, IRQ_STATUS %h", s, irq);
+    if (!(s === refused && irq === 32'h4) && !(s === status_bit(S_FE_READY) && irq === 32'h0)) fail($sformatf("CAPTURE 1 cycle before a soft reset: STATUS %h, IRQ_STATUS %h, neither refused nor taken and stopped", s, irq));
+
+    // ABORT of a capture: the request is refused and the capture stops
+    reg_write(A_CONTROL, C_CAPTURE);
+    pulse_with_write(0, C_ABORT, s, irq);
+    what = "CAPTURE in the cycle of an ABORT of a capture";
+    $display("%s: STATUS %h, IRQ_STATUS %h", what, s, irq);
+    check_eq({what, ": STATUS"}, s, status_bit(S_FE_READY) | status_bit(S_CAP_REFUSED));
+    check_eq({what, ": IRQ_STATUS"}, irq, 32'h4);
+    counting = 1'b0;
   endtask
 
   // watchdog
