@@ -3,22 +3,21 @@ with I and Q swapped, decoded between the capture read register and the
 resampler. RTL, documents and testbench runs; make eco-src applies it to a copy.
 
 diff --git a/designs/oderzo.json b/designs/oderzo.json
-index 1f93dac..1d7dbe6 100644
+index 568180d..a98d588 100644
 --- a/designs/oderzo.json
 +++ b/designs/oderzo.json
-@@ -72,7 +72,9 @@
-       "+test=fe_clock",
+@@ -73,7 +73,8 @@
        "+test=captures",
        "+test=interlock",
--      "+test=search_time"
-+      "+test=search_time",
-+      "+test=fe_format",
-+      "+test=fe_format_latch"
+       "+test=search_time",
+-      "+test=sat_done"
++      "+test=sat_done",
++      "+test=fe_format"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 00fc403..e48688b 100644
+index d165894..2197b88 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -31,8 +31,8 @@ Pins
@@ -32,7 +31,7 @@ index 00fc403..e48688b 100644
     * - FE_EN
       - out
       - west
-@@ -145,7 +145,7 @@ ignores writes.
+@@ -147,7 +147,7 @@ ignores writes.
     * - 0x001
       - CONFIG
       - read, write
@@ -41,7 +40,7 @@ index 00fc403..e48688b 100644
     * - 0x002
       - CONTROL
       - write, reads 0
-@@ -233,7 +233,8 @@ Fields
+@@ -238,7 +238,8 @@ bits 31:4 of IRQ_EN and IRQ_STATUS.
       - 16
       - FE_FORMAT
       - 0
@@ -51,9 +50,9 @@ index 00fc403..e48688b 100644
     * - CONTROL
       - 0
       - START
-@@ -349,6 +350,44 @@ Fields
- 
- IRQ_N is low while any bit of IRQ_STATUS that IRQ_EN enables is set.
+@@ -371,6 +372,44 @@ and does not count them. After an interrupt the host clears it and reads the
+ valid bits to learn which satellites have finished. Each enabled satellite
+ that the search finishes sets it once, the last one before SEARCH_DONE is set.
  
 +Front-end format
 +~~~~~~~~~~~~~~~~
@@ -96,7 +95,7 @@ index 00fc403..e48688b 100644
  Twiddles
  ~~~~~~~~
  
-@@ -466,7 +505,8 @@ Where requests meet
+@@ -490,7 +529,8 @@ Where requests meet
     * - Host read of TWID during a search, or of CAP during a capture or search
       - returns 0, STATUS.WINDOW_REFUSED set
     * - Host write to CONFIG or a scale register during a search
@@ -107,10 +106,10 @@ index 00fc403..e48688b 100644
       - taken; a satellite reads its six words when its turn starts, so the
         write reaches the satellites not yet started (the EN bits are latched at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 44f87d6..f8d4703 100644
+index 53e4509..1be2f31 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -37,14 +37,15 @@ Normal operation
+@@ -37,18 +37,18 @@ Normal operation
  ----------------
  
  At boot the host loads the 256 octant twiddles, then writes the assistance
@@ -121,7 +120,11 @@ index 44f87d6..f8d4703 100644
 -each enabled satellite the chip transforms the satellite's Gold code once,
 -then runs each Doppler bin through the resampler, forward FFT, product unit,
 -inverse FFT and search, and keeps the best bin. When the last satellite is
--done the chip raises IRQ_N (if enabled) and the host reads the results.
+-done the chip raises IRQ_N (if enabled) and the host reads the results. The
+-register file has four interrupt sources in IRQ_STATUS (SEARCH_DONE, CAP_DONE,
+-ERROR and SAT_DONE), and SAT_DONE is set as each satellite's result becomes
+-valid, so a host that enables it can read the satellites one at a time during
+-the search.
 +for up to eight satellites and sets the capture length, the coherent length,
 +the number of bins and the front-end format in CONFIG. It sets FE_EN, waits
 +for STATUS.FE_READY, and raises CAPTURE (or writes CONTROL.CAPTURE). The
@@ -130,11 +133,14 @@ index 44f87d6..f8d4703 100644
 +satellite's Gold code once, then runs each Doppler bin through the resampler,
 +forward FFT, product unit, inverse FFT and search, and keeps the best bin. When
 +the last satellite is done the chip raises IRQ_N (if enabled) and the host
-+reads the results.
++reads the results. The register file has four interrupt sources in IRQ_STATUS
++(SEARCH_DONE, CAP_DONE, ERROR and SAT_DONE), and SAT_DONE is set as each
++satellite's result becomes valid, so a host that enables it can read the
++satellites one at a time during the search.
  
  Units
  -----
-@@ -61,8 +62,9 @@ Units
+@@ -65,8 +65,9 @@ Units
         toggle synchronizer, written to CAP0 then CAP1
     * - resampler
       - top
@@ -146,7 +152,7 @@ index 44f87d6..f8d4703 100644
     * - fft_engine
       - partition
       - radix-2 2048-point FFT, one butterfly per cycle, in place in four banks,
-@@ -104,12 +106,16 @@ saturation that changes a value sets a sticky flag.
+@@ -108,12 +109,16 @@ saturation that changes a value sets a sticky flag.
  
     * - Quantity
       - Format
@@ -167,7 +173,7 @@ index 44f87d6..f8d4703 100644
     * - FFT bank word
       - real part in bits ``[16+FFT_W-1:16]``, imaginary part in
         ``[FFT_W-1:0]``, other bits 0
-@@ -328,6 +334,23 @@ captured samples: ``START + COH_MS x 2048 x STEP`` must not exceed
+@@ -335,6 +340,23 @@ captured samples: ``START + COH_MS x 2048 x STEP`` must not exceed
  not write, and the result is undefined. With COH_MS equal to CAP_MS this means
  a START of 0.
  
@@ -190,45 +196,48 @@ index 44f87d6..f8d4703 100644
 +
  The carrier NCO starts each bin with phase 0 and frequency ``F0 + b x DF`` for
  bin ``b`` (cycles per point times 2^32). Each point adds the frequency to the
- phase and the rate to the 48-bit frequency, so the NCO follows a linear
-@@ -441,13 +464,13 @@ peak power is strictly greater, and bin 0 is always kept.
+ phase and the rate to the 48-bit frequency, both from the point's own values:
+@@ -450,13 +472,14 @@ peak power is strictly greater, and bin 0 is always kept.
  Sequencer and cycle budget
  --------------------------
  
 -CONTROL.START latches CONFIG, the scale settings and the assistance, clears
 -every result's valid bit and runs the satellites with EN set in order 0 to 7.
 -A start is refused (STATUS.START_REFUSED) during a search, when no capture is
--valid, or when COH_MS is longer than CAP_MS. A start during a capture is held
--(STATUS.START_PENDING) and runs when the capture ends. A capture request during
--a search is refused, so a search never reads samples that a capture is still
--writing.
+-valid, or when COH_MS is longer than the last accepted capture. A start during
+-a capture is held (STATUS.START_PENDING) and runs when the capture ends. A
+-capture request during a search is refused, so a search never reads samples
+-that a capture is still writing.
 +CONTROL.START latches CONFIG (FE_FORMAT included), the scale settings and the
 +assistance, clears every result's valid bit and runs the satellites with EN set
 +in order 0 to 7. A start is refused (STATUS.START_REFUSED) during a search,
-+when no capture is valid, or when COH_MS is longer than CAP_MS. A start during
-+a capture is held (STATUS.START_PENDING) and runs when the capture ends, with
-+the settings latched when START was written. A capture request during a search
-+is refused, so a search never reads samples that a capture is still writing.
++when no capture is valid, or when COH_MS is longer than the last accepted
++capture. A start during a capture is held (STATUS.START_PENDING) and runs when
++the capture ends, with the settings latched when START was written. A capture
++request during a search is refused, so a search never reads samples that a
++capture is still writing.
  
  .. list-table::
     :header-rows: 1
-@@ -545,10 +568,11 @@ Resets
+@@ -557,11 +580,12 @@ Resets
     * - soft reset (CONTROL.SOFT_RESET)
       - 4 core cycles, generated inside
       - clears the sequencer and datapath in ``core_clk`` synchronously and stops
 -       any capture or search; CONFIG, the scale settings, FE_CTRL, IRQ_EN, the
 -       assistance, TWID and the results are kept; STATUS flags, IRQ_STATUS and
--       the cycle counters are cleared; the ``fe_clk`` and ``sclk`` domains are not
--       touched
+-       the cycle counters are cleared, and a capture request refused during it
+-       sets CAP_REFUSED and ERROR once it ends; the ``fe_clk`` and ``sclk``
+-       domains are not touched
 +       any capture or search; CONFIG apart from FE_FORMAT, the scale settings,
 +       FE_CTRL, IRQ_EN, the assistance, TWID and the results are kept;
 +       CONFIG.FE_FORMAT (the register and its copy latched at START), STATUS
-+       flags, IRQ_STATUS and the cycle counters are cleared; the ``fe_clk`` and
-+       ``sclk`` domains are not touched
++       flags, IRQ_STATUS and the cycle counters are cleared, and a capture
++       request refused during it sets CAP_REFUSED and ERROR once it ends; the
++       ``fe_clk`` and ``sclk`` domains are not touched
     * - CS_N high
       - one SCLK period between frames
       - holds the SPI bit counter and shift register in reset; the holding
-@@ -951,14 +975,16 @@ the only other bank that holds through its workload (the transform settings, 13
+@@ -972,14 +996,16 @@ the only other bank that holds through its workload (the transform settings, 13
  flops) would save about 0.06 mW, while a second gate made the tree builder split
  the datapath gate's clusters and cost 0.26 mW of clock tree.
  
@@ -253,7 +262,7 @@ index 44f87d6..f8d4703 100644
  corner with the flow's parasitics: the slack of the paths from each of the 64
  read register flops, and the free sites within 100 um of any of them, with fill
 diff --git a/rtl/core/oderzo_core.v b/rtl/core/oderzo_core.v
-index d65b936..96d4cd6 100644
+index b3631c7..7c4ad69 100644
 --- a/rtl/core/oderzo_core.v
 +++ b/rtl/core/oderzo_core.v
 @@ -99,6 +99,7 @@ module oderzo_core #(
@@ -264,7 +273,7 @@ index d65b936..96d4cd6 100644
    wire [10:0] cfg_scale_fwd;
    wire [10:0] cfg_scale_inv;
    wire [10:0] cfg_scale_code;
-@@ -161,6 +162,7 @@ module oderzo_core #(
+@@ -162,6 +163,7 @@ module oderzo_core #(
      .cap_ms_m1           (cfg_cap_ms_m1),
      .coh_ms_m1           (cfg_coh_ms_m1),
      .nbins_m1            (cfg_nbins_m1),
@@ -272,7 +281,7 @@ index d65b936..96d4cd6 100644
      .scale_fwd           (cfg_scale_fwd),
      .scale_inv           (cfg_scale_inv),
      .scale_code          (cfg_scale_code),
-@@ -220,6 +222,7 @@ module oderzo_core #(
+@@ -222,6 +224,7 @@ module oderzo_core #(
    wire [13:0] rs_start_pos;
    wire [31:0] rs_freq0;
    wire [31:0] rs_rate;
@@ -280,7 +289,7 @@ index d65b936..96d4cd6 100644
    wire        rs_done;
    wire        rs_cap_rd_en;
    wire        code_start;
-@@ -261,6 +264,7 @@ module oderzo_core #(
+@@ -263,6 +266,7 @@ module oderzo_core #(
      .cap_ms_m1            (cfg_cap_ms_m1),
      .coh_ms_m1            (cfg_coh_ms_m1),
      .nbins_m1             (cfg_nbins_m1),
@@ -288,7 +297,7 @@ index d65b936..96d4cd6 100644
      .scale_fwd            (cfg_scale_fwd),
      .scale_inv            (cfg_scale_inv),
      .scale_code           (cfg_scale_code),
-@@ -300,6 +304,7 @@ module oderzo_core #(
+@@ -302,6 +306,7 @@ module oderzo_core #(
      .rs_start_pos         (rs_start_pos),
      .rs_freq0             (rs_freq0),
      .rs_rate              (rs_rate),
@@ -296,7 +305,7 @@ index d65b936..96d4cd6 100644
      .rs_done              (rs_done),
      .rs_cap_rd_en         (rs_cap_rd_en),
      .code_start           (code_start),
-@@ -373,6 +378,7 @@ module oderzo_core #(
+@@ -375,6 +380,7 @@ module oderzo_core #(
      .start_pos   (rs_start_pos),
      .freq0       (rs_freq0),
      .rate        (rs_rate),
@@ -305,7 +314,7 @@ index d65b936..96d4cd6 100644
      .done        (rs_done),
      .cap_rd_en   (rs_cap_rd_en),
 diff --git a/rtl/core/reg_file.v b/rtl/core/reg_file.v
-index bcafb18..b7ba41e 100644
+index 85721b5..0d2eada 100644
 --- a/rtl/core/reg_file.v
 +++ b/rtl/core/reg_file.v
 @@ -22,6 +22,7 @@ module reg_file (
@@ -316,7 +325,7 @@ index bcafb18..b7ba41e 100644
    output reg [10:0] scale_fwd,
    output reg [10:0] scale_inv,
    output reg [10:0] scale_code,
-@@ -158,6 +159,18 @@ module reg_file (
+@@ -159,6 +160,18 @@ module reg_file (
      end
    end
  
@@ -332,18 +341,18 @@ index bcafb18..b7ba41e 100644
 +      fe_format <= host_wdata[16];
 +  end
 +
-   // CONTROL: soft reset wins over abort, abort over start and capture
-   wire control_wr = reg_wr & (host_addr[3:0] == 4'h2);
- 
-@@ -331,7 +344,7 @@ module reg_file (
+   // CONTROL: soft reset wins over abort, abort over start and capture. A
+   // capture written with the soft reset goes on to the sequencer, which
+   // refuses it as it does any request during the soft reset.
+@@ -334,7 +347,7 @@ module reg_file (
    always @* begin
      case (host_addr[3:0])
        4'h0: reg_value = CHIP_ID;
 -      4'h1: reg_value = {25'd0, nbins_m1, coh_ms_m1, cap_ms_m1};
 +      4'h1: reg_value = {15'd0, fe_format, 9'd0, nbins_m1, coh_ms_m1, cap_ms_m1};
        4'h3: reg_value = {18'd0, sticky, 3'd0, fe_ready, start_pending, cap_valid, cap_busy, busy};
-       4'h4: reg_value = {29'd0, irq_enable};
-       4'h5: reg_value = {29'd0, irq_status};
+       4'h4: reg_value = {28'd0, irq_enable};
+       4'h5: reg_value = {28'd0, irq_status};
 diff --git a/rtl/core/resampler.v b/rtl/core/resampler.v
 index 87abaa4..5ab966a 100644
 --- a/rtl/core/resampler.v
@@ -388,7 +397,7 @@ index 87abaa4..5ab966a 100644
    end
  
 diff --git a/rtl/core/sequencer.v b/rtl/core/sequencer.v
-index 8f841e0..b493b14 100644
+index 821e33f..5cf5381 100644
 --- a/rtl/core/sequencer.v
 +++ b/rtl/core/sequencer.v
 @@ -18,6 +18,7 @@ module sequencer (
@@ -407,7 +416,7 @@ index 8f841e0..b493b14 100644
    input             rs_done,
    input             rs_cap_rd_en,
  
-@@ -236,6 +238,17 @@ module sequencer (
+@@ -259,6 +261,17 @@ module sequencer (
      end
    end
  
@@ -426,7 +435,7 @@ index 8f841e0..b493b14 100644
    reg [3:0]  state;
    reg [2:0]  sat;
 diff --git a/tb/oderzo_tb.sv b/tb/oderzo_tb.sv
-index c1d09ea..eaa5040 100644
+index 4a83947..b884214 100644
 --- a/tb/oderzo_tb.sv
 +++ b/tb/oderzo_tb.sv
 @@ -26,6 +26,7 @@ module oderzo_tb;
@@ -437,7 +446,7 @@ index c1d09ea..eaa5040 100644
    localparam logic [31:0] SCALE_FWD_RESET = 32'h000;
    localparam logic [31:0] SCALE_INV_RESET = 32'h7E0;
    localparam logic [31:0] SCALE_CODE_RESET = 32'h007;
-@@ -563,11 +564,13 @@ module oderzo_tb;
+@@ -600,11 +601,13 @@ module oderzo_tb;
  
    int last_bin_cycles;
    int last_code_cycles;
@@ -451,7 +460,7 @@ index c1d09ea..eaa5040 100644
      for (int i = 0; i < 64; i++) begin
        if (case_assist[8 * (i / 8)][7] == 1'b0) begin
          // a start clears only the valid bit of a satellite that is not searched
-@@ -1072,17 +1075,17 @@ module oderzo_tb;
+@@ -1132,17 +1135,17 @@ module oderzo_tb;
      check_reset_values("power-up");
      // read-write fields
      reg_write(A_CONFIG, 32'hFFFF_FFFF);
@@ -474,8 +483,8 @@ index c1d09ea..eaa5040 100644
      for (int i = 0; i < 3; i++) begin
        reg_write(A_SCALE_FWD + i, 32'hFFFF_FFFF);
        expect_reg(A_SCALE_FWD + i, 32'h7FF, 32'hFFFF_FFFF, "scale all ones");
-@@ -1638,6 +1641,142 @@ module oderzo_tb;
-     end
+@@ -2234,6 +2237,142 @@ module oderzo_tb;
+     counting = 1'b0;
    endtask
  
 +  // front-end format
@@ -617,12 +626,14 @@ index c1d09ea..eaa5040 100644
    // watchdog
    initial begin
      real limit_us;
-@@ -1681,6 +1820,8 @@ module oderzo_tb;
-       "interlock": run_interlock();
+@@ -2278,6 +2417,10 @@ module oderzo_tb;
        "multi": run_multi();
        "search_time": run_search_time();
-+      "fe_format": run_fe_format();
-+      "fe_format_latch": run_fe_format_latch();
+       "sat_done": run_sat_done();
++      "fe_format": begin
++        run_fe_format();
++        run_fe_format_latch();
++      end
        default: fail({"unknown test ", test_name});
      endcase
      #(1000.0);
