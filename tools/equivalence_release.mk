@@ -11,11 +11,14 @@ EQUIVALENCE_RELEASE_BUDGET_S ?= 900
 EQUIVALENCE_RELEASE_SCAN_ENABLE ?= scan_en
 
 # The chip's core is taken unit by unit, each its own top with its memories as
-# boxes, then the chip's top with these units and fft_engine as boxes.
-# fft_engine is one unit, whose netlist is the level's own synthesis.
-EQUIVALENCE_RELEASE_CHIP_UNITS ?= capture code_unit peak_search product_unit reg_file \
-	resampler result_file sequencer spi_slave
-EQUIVALENCE_RELEASE_UNITS = fft_engine $(EQUIVALENCE_RELEASE_CHIP_UNITS) oderzo
+# boxes. fft_engine is one unit, whose netlist is the level's own synthesis.
+# reg_file and sequencer gained SAT_DONE and the mended request interlock after
+# release 1.1, so their function differs from release 1.0's on purpose, and
+# the chip's top, whose reg_file box gained a port, is refused. The three are
+# left out; tests/equivalence/README.rst says so.
+EQUIVALENCE_RELEASE_CHIP_UNITS ?= capture code_unit peak_search product_unit \
+	resampler result_file spi_slave
+EQUIVALENCE_RELEASE_UNITS = fft_engine $(EQUIVALENCE_RELEASE_CHIP_UNITS)
 
 # spi_slave's frame registers are cleared by chip select and clocked through a
 # test clock mux, so its registers are paired with their own polarity
@@ -100,7 +103,7 @@ EQUIVALENCE_RELEASE_NETLIST = $(BUILD)/1_synth.v
 EQUIVALENCE_RELEASE_MACROS = $(MACROS)
 else
 EQUIVALENCE_RELEASE_LEVEL_UNITS = $(EQUIVALENCE_RELEASE_CHIP_UNITS)
-EQUIVALENCE_RELEASE_GLUE_TOP ?= $(TOP)
+EQUIVALENCE_RELEASE_GLUE_TOP ?=
 EQUIVALENCE_RELEASE_NETLIST =
 EQUIVALENCE_RELEASE_MACROS = $(filter-out $(SYNTH_BLACKBOXES),$(MACROS))
 endif
