@@ -57,7 +57,7 @@ The last column says what has been run so far, and what has not.
      - major
      - A holding register and the request toggle take the word on the last
        bit and are reset by RST_N alone.
-     - ``oderzo_tb`` run spi: writes with CS_N rising right after the last edge at many core clock phases. A copy of the SPI slave whose holding register CS_N clears fails it.
+     - ``oderzo_tb`` run spi: writes with CS_N rising right after the last edge at many core clock phases. A copy of the SPI slave whose holding register CS_N clears fails it. ``make cs-n-hold`` times CS_N rising against the holding register and toggle on the routed chip, with the reset-to-output arcs on, at the slow and fast corners.
    * - R6
      - A 1.60 mm core in a 2.06 mm die leaves 230 um per side, less than the
        180 um pad, 70 um bond pad and seal ring need.

@@ -82,7 +82,9 @@ release run, whose layouts are those of the working build's run
 (release 1.0: 43.03 mW). Release 1.2 lays both levels out again with their
 spare cells, whose clocks are tied, and ``fft_engine`` draws 0.09 mW more. The
 chip with the front-end format change draws 26.96 mW and the chip with the
-metal-only change 26.96 mW.
+metal-only change 26.96 mW. The chip laid out again with SAT_DONE in its RTL
+draws 26.84 mW, and with the front-end format change 26.85 mW
+(``runs/power_oderzo_requests_1.rst``).
 
 Clocks
 ------
@@ -232,9 +234,13 @@ and every row site lies within 200 um of a cluster's centre (190.1 and
 195.2 um measured). ``runs/spares_fft_engine.rpt`` and
 ``runs/spares_oderzo.rpt`` list each cluster's cells by kind and place.
 
-A fix is made as ``eco/sat_done.patch`` shows for the chip. The patch holds the
-RTL, the testbench and the documents, and ``make metal-eco-src`` applies it to
-a copy. ``make metal-eco`` then works on the signed-off database:
+The flow for such a fix runs at commit ``36d6f45``, where it put the
+per-satellite interrupt SAT_DONE on release 1.2's chip. The chip has carried
+SAT_DONE in its RTL since, so the Makefile no longer includes
+``eco/metal_eco.mk``, and a new fix starts from that file with a patch of its
+own. A fix is made as ``eco/sat_done.patch`` shows. The patch holds the RTL,
+the testbench and the documents, and ``make metal-eco-src`` applies it to a
+copy. ``make metal-eco`` then works on the signed-off database:
 
 - ``flow/scripts/metal_eco_map.py`` compares the patched synthesis with the
   layout's netlist, register by register. A changed input is rebuilt from its
@@ -348,6 +354,16 @@ output. The models have some limits that a reader should know:
 
 Sign-off status
 ---------------
+
+The chip laid out anew with SAT_DONE in its RTL and the mended request
+interlock (working-build run ``oderzo_requests_1`` at commit ``45e18b4``, not
+a release run) gives SIGNOFF PASS at ``fft_engine`` (release 1.2's layout), at
+the chip (setup +1.087 ns, hold +0.070 ns, both modes at every corner, DRC and
+LVS clean, 26.84 mW against 34.0) and at the chip with the front-end format
+change (0.30% of cells changed, setup +1.087 ns, hold +0.070 ns, 26.85 mW).
+CS_N rising has +0.532 ns of hold at the SPI holding register at the fast
+corner (``make cs-n-hold``). Every project script passes but the listed 1 ms
+bin. The figures of releases 1.2, 1.1 and 1.0 follow.
 
 Release 1.2 (spare cells and a metal-only change) is commit ``cb8b9e9``. Its
 release run rebuilt every level from a fresh clone and gives SIGNOFF PASS,

@@ -130,3 +130,11 @@ caught. The four survivors are those listed above: the ``fe_sampler``
 counter, the twiddle output register, the resampler load valid and the
 sequencer bin bit 0. fft_engine caught 29 of 30 and 19 of 20, its survivors
 the stream flag and the bank 3 read enable, as in release 1.0.
+
+The chip laid out with SAT_DONE and the mended request interlock
+(``oderzo_requests_1``), with the bench's new interlock and reset cases,
+caught 28 of 30 and 19 of 20, one mutant of each draw proved equivalent. The
+survivors are rows of the first table above: the ``fe_sampler`` counter, the
+twiddle output register and the resampler load valid. The changed chip's run
+caught 28 of 30 and 18 of 20, its survivors those three and the sequencer bin
+bit 0 during the code transform, also a row of that table.

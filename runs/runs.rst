@@ -326,3 +326,15 @@ its record.
      - 0
      - 156,585, 518,563, 519,515, 518,563
      - 56.8%, 55.7%, 55.8%, 55.7%
+   * - ``oderzo_requests_1`` (the chip laid out anew with SAT_DONE in its RTL
+       and the mended request interlock, the front-end format change renewed
+       on it, signed off in the working build at commit ``45e18b4``)
+     - fft_engine, oderzo, oderzo_eco
+     - finish (GDS), sign-off
+     - +2.484, +0.832, +0.832 (SCAN_OUT2's static output path)
+     - 0
+     - +0.068, +0.077, +0.077
+     - 331, 130, not measured (incremental global route)
+     - 0
+     - 156,585, 530,540, 531,416
+     - 56.8%, 57.0%, 57.1%

@@ -8,7 +8,7 @@ file that a host reads over SPI. The chip level `oderzo` holds the 48-pad ring,
 eleven SRAMs and the core; the 2048-point FFT, `fft_engine`, is hardened as a
 partition of its own.
 
-![The routed chip with release 1.2's spare cells (working-build run oderzo_spares_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
+![The routed chip with SAT_DONE and the mended interlock (working-build run oderzo_requests_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the host
 interface [doc/interface.rst](doc/interface.rst), the review table
@@ -19,40 +19,74 @@ diagram [doc/pads.rst](doc/pads.rst) and the integration notes
 
 ## Targets and results
 
-Figures come from the release run of release 1.2 (commit `cb8b9e9`,
-runs/release_3.rst): SIGNOFF PASS at fft_engine, at the chip, at the chip
-with the front-end format change and at the chip with the metal-only change,
-in both modes, with and without the release bars, the mask comparison passing
-and every project script passing but the listed 1 ms bin. The layouts are byte
-for byte those of the working build's run `oderzo_spares_1`
-(runs/oderzo_spares_1.rst). The figures of releases 1.1 and 1.0 are in their
-own sections below. Cell counts come from the runs named.
+Figures come from the working build's run `oderzo_requests_1` at commit
+`45e18b4` (runs/oderzo_requests_1.rst): the chip laid out anew with SAT_DONE
+in its RTL and the mended request interlock, then `RECORD=1 make signoff`,
+which gives SIGNOFF PASS at fft_engine (unchanged since release 1.2), at the
+chip and at the chip with the front-end format change, in both modes, with
+every project script passing but the listed 1 ms bin. It is not a release
+run. Release 1.2's figures are in its own section below. Cell counts come
+from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.536 ns | +1.618 ns | sign-off runs |
-| hold, every corner and mode, 50 ps | slack >= 0 | +0.067 ns | +0.076 ns | sign-off runs |
-| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.413 ns, hold +0.068 ns | own check |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.536 ns | +1.087 ns (+1.387 ns between registers) | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.067 ns | +0.070 ns | sign-off runs |
+| hold from CS_N rising at the SPI holding register, slow / fast | slack >= 0 | | +1.420 / +0.532 ns | own check |
+| flat timing across both levels, slow / fast | slack >= 0 | | setup +0.832 ns, hold +0.068 ns | own check |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
-| cells, synthesized / placed | | 7,974 / 10,697 | 22,036 / 29,249 | sign-off runs |
-| spare clusters, every row site within 200 um | 200 um | 12, 190.1 um, 1.8% of cell area | 30, 195.2 um, 1.3% of cell area | spare report, placement check |
+| cells, synthesized / placed | | 7,974 / 10,697 | 22,074 / 30,271 | sign-off runs |
+| spare clusters, every row site within 200 um | 200 um | 12, 190.1 um, 1.8% of cell area | 30, 193.4 um, 1.3% of cell area | spare report, placement check |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
 | 2 ms bin | 40,000 cycles | | 36,961 | bench bins |
 | 1 ms bin (open, R3) | 20,000 cycles | | 24,638 | bench bins |
 | code transform | | | 12,309 | bench workload |
-| eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 | sign-off goals |
+| eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 as 40 bins and 8 code transforms; 2,727,028 from the START landing to IRQ_N | sign-off goals, specification |
 | die area, frozen at RTL freeze | 740,727 / 5,257,749 um2 | 740,726 | 5,257,749 | sign-off goals |
-| utilization of the area left by macros and halos | 56% | 56.8% | 55.7% | own check |
+| utilization of the area left by macros and halos | 56% | 56.8% | 57.0% | own check |
 | signals on Metal1 to Metal5, pad connections on the top metals | | sign-off limit | 24 shapes above Metal5, all on pad connections | sign-off routing, own check |
-| static IR drop | 1.0% / 2.0%, 3% summed | 0.039% | 0.284% (sums 0.264% VDD, 0.304% VSS) | sign-off runs, own check |
+| static IR drop | 1.0% / 2.0%, 3% summed | 0.039% | 0.284% (sums 0.264% VDD, 0.303% VSS) | sign-off runs, own check |
 | grid current, DC limit | 100% | 12.2% | 53.5% | own check |
-| power, workload (chip with fft_engine) | 22.8 mW / 34.0 mW | 22.69 mW | 26.95 mW | sign-off goals |
+| power, workload (chip with fft_engine) | 22.8 mW / 34.0 mW | 22.69 mW | 26.84 mW | sign-off goals |
 | DRC / LVS | clean | clean / clean | clean / clean | sign-off runs |
-| coverage lines / branches | 90% | 100% / 100% | 98.7% / 96.0% | sign-off runs |
-| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 18 of 20 | sign-off runs, runs/mutants.rst |
-| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,418-1,420 flops, 2 lockup latches | own scan shift simulation |
-| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +5.941 ns, 40,870 sites (74,155 um2) | make eco-room |
+| coverage lines / branches | 90% | 100% / 100% | 98.8% / 96.3% | sign-off runs |
+| mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | sign-off runs, runs/mutants.rst |
+| scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,420-1,421 flops, 2 lockup latches | own scan shift simulation |
+| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +5.014 ns, 37,292 sites (67,663 um2) | make eco-room |
+
+## Where requests meet: the chip laid out again
+
+Six faults were found in release 1.2 and mended together, with one new
+layout of the chip (runs/oderzo_requests_1.rst):
+
+- A START landing in a capture's last cycle was lost; it now starts the
+  search as the capture ends.
+- An ABORT or soft reset in that cycle let a held start run; it now drops it.
+- A CAPTURE pin edge in an ABORT's cycle was neither accepted nor refused;
+  the ABORT now acts first and the request is accepted or refused.
+- A capture request during the soft reset, and CONTROL.CAPTURE written with
+  SOFT_RESET, were dropped without a flag; they now set CAP_REFUSED and ERROR
+  once the soft reset ends.
+- CAPTURE held high across the release of RST_N set CAP_REFUSED and ERROR;
+  edges now count from the third cycle after reset.
+- The hold exception on CS_N covered its rising edge, which clears the SPI
+  frame flops while the holding register loads from them. It now covers the
+  release alone, and `make cs-n-hold` times the rising edge with the timer's
+  reset-to-output arcs at the slow and fast corners (+0.532 ns worst).
+
+The chip bench's `interlock` and `rst` runs test each of the first five
+cases, and fail on the RTL before the fix. The new layout also carries the
+per-satellite interrupt SAT_DONE in its RTL, so the metal-only change that
+put it on release 1.2's chip is no longer built: its patch, scripts, tests
+and sign-off configuration (`eco/sat_done.patch`, `eco/metal_eco.mk`,
+`tests/metal_eco/`, `signoff/oderzo_metal_eco.toml`) stay in the tree and run
+at commit `36d6f45`. The front-end format change was renewed on the new
+layout: 81 cells added and 9 removed of 30,271 (0.30%), both equivalence
+steps EQUIVALENT, SIGNOFF PASS oderzo_eco with 31 checks, 26.85 mW.
+`runs/signoff.csv` holds this run's chip and changed-chip rows; its
+fft_engine rows came out of this run unchanged from release 1.2's, and its
+oderzo_metal_eco rows are release 1.2's.
 
 ## Release 1.2
 
@@ -85,15 +119,15 @@ both changes on the rebuilt chip and signed all four off, and then
 | mutants, chip all / control | 28 of 30 / 17 of 20 | 28 of 30 / 18 of 20 |
 
 The power table by unit and kind is runs/power_release_3.rst (`make
-power-table` in the release clone). `runs/signoff.csv` holds release 1.2's
-rows; the release run wrote them unchanged from the working build's. The
-commits after `cb8b9e9` add records and two make targets that read the
-finished layouts: `make metal-eco-paths` (flow/scripts/metal_eco_paths.tcl,
+power-table` in the release clone). `runs/signoff.csv` held release 1.2's
+rows until the chip was laid out again; the release run wrote them
+unchanged from the working build's. The commits from `cb8b9e9` to `36d6f45`
+add records and two make targets that read the finished layouts: `make metal-eco-paths` (flow/scripts/metal_eco_paths.tcl,
 the slack through every net that the metal-only change touched,
 runs/metal_eco_paths.rpt) and `make metal-eco-buffer-test` (tests/metal_eco/,
 a test of the metal-only plan's buffer, see Open), both in eco/metal_eco.mk,
 with their rows in tools/README.rst. No stage that builds a level or a change
-reads a file that they change: `git diff cb8b9e9 HEAD -- rtl constraints
+reads a file that they change: `git diff cb8b9e9 36d6f45 -- rtl constraints
 designs signoff eco/*.patch flow/oderzo flow/fft_engine tools/*.mk tools/*.sh
 tools/*.tcl` shows no change, and flow/scripts only gains
 metal_eco_paths.tcl.
@@ -190,7 +224,12 @@ chip's limits with its power goal, and SIGNOFF PASS, 32 checks, with the release
 the patch's context and the frozen list were renewed once more on the chip
 with spares: 87 cells added, 6 removed and 0 resized of 29,249 (0.32%), setup
 +1.617 ns, hold +0.076 ns, 26.96 mW, SIGNOFF PASS with and without the
-release bars (runs/release_3.rst).
+release bars (runs/release_3.rst). On the chip laid out again with SAT_DONE
+and the mended interlock, the patch was rebased (its RTL unchanged, its two
+bench runs joined into one) and the frozen list renewed: 81 cells added, 9
+removed and 0 resized of 30,271 (0.30%), setup +1.087 ns, hold +0.070 ns,
+decode +5.964 ns, 26.85 mW, SIGNOFF PASS with 31 checks
+(runs/oderzo_requests_1.rst).
 
 | figure | release 1.0 with the change | release 1.1 frozen chip | release 1.1 with the change |
 |---|---|---|---|
@@ -215,7 +254,9 @@ beside the mutants. The outline was fixed at the same time from the routed
 cell area at 56% of the area left by macros and halos. Release 1.1 left that
 freeze for its workload power goal (design review P1): its RTL is frozen at
 commit `689c954` (tree `rtl/` = `b811777`), the commit that its release run
-builds, with the same outline:
+builds, with the same outline. The chip laid out again after release 1.2
+changes the frozen RTL once more, for SAT_DONE and the mended request
+interlock (commits `1156f82` and `28dc6e0`), with the same outline:
 
 | level | core (um) | die (um) | die_area_um2 |
 |---|---|---|---|
@@ -275,6 +316,12 @@ Closed:
   every layer but Metal1 to Metal5 and Via1 to Via4 unchanged (frozen check
   and mask comparison) and both equivalence steps passing.
 
+- The requests that meet a capture's end, an ABORT, a soft reset or the
+  release of RST_N, and the hold of CS_N's rising edge: mended in the RTL and
+  constraints, tested by the chip bench and `make cs-n-hold`, and signed off on
+  a new layout of the chip with SAT_DONE in its RTL and the front-end format
+  change renewed on it (runs/oderzo_requests_1.rst).
+
 - Release 1.1 (workload power): from a fresh clone of `689c954`, `make
   signoff` and the release bars give SIGNOFF PASS at fft_engine, the chip and
   the changed chip (runs/release_2.rst). The chip's register banks run on
@@ -291,14 +338,23 @@ Open:
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- The plan's buffering of a net at the fan-out limit by a spare AND2 is not
-  needed by the SAT_DONE change. `make metal-eco-buffer-test` plans that change
+- The chip laid out with SAT_DONE and the mended interlock is signed off in
+  the working build (`oderzo_requests_1`), not by a release run from a fresh
+  clone.
+- The sign-off command's hold check leaves out the reset-to-output arcs, so
+  it does not time CS_N's rising edge against the SPI holding register; the
+  project's `make cs-n-hold` stands in. Its crossing check does not trace
+  those arcs either, so the CS_N entry names the holding register and toggle
+  only in its reason.
+- The metal-only change runs at commit `36d6f45` only. The plan's buffering
+  of a net at the fan-out limit by a spare AND2 is not needed by the SAT_DONE
+  change. `make metal-eco-buffer-test` plans that change
   again with a limit of 7 loads: two taps take a buffer, and the result is
   proved equal to the patched synthesis (and different with a buffer's input
   tied low), but it is not routed.
-- The chip bench's runs take 49 to 56 s in all against the 40 s guidance
-  (58 to 85 s with a patch's two runs), and with those two runs the bench is at
-  the design check's limit of 12 runs.
+- The chip bench's eleven runs take 55 s in all against the 40 s guidance
+  (64 s with the front-end format change's patch, whose run brings the bench
+  to the design check's limit of 12 runs).
 - A second clock gate in fft_engine made the tree builder split the datapath
   gate's clusters and raised the partition's power by 0.24 mW
   (runs/fft_engine_gating_1.rst); fft_engine was left as in release 1.0. Of the
@@ -315,7 +371,8 @@ Open:
   runs/rtl_freeze.rst).
 - Global routing reports congestion over the capacity that it keeps (the
   chip's route stage: 60 in release 1.0, 35 in release 1.1, 71 with the
-  spares of release 1.2), while detailed routing ends with no violation.
+  spares of release 1.2, 130 on the chip laid out again), while detailed
+  routing ends with no violation.
 - The own grid current check judges a pad cell's pin shapes at the layer's
   least width, far narrower than they are drawn; its figure at the bond pad
   junctions (67%) is therefore pessimistic, and no finer model was made.
@@ -350,9 +407,9 @@ mutant checks at both levels, the flow of `fft_engine` through placement with
 its floorplan and spare cell checks and their bad cases, the equivalence of
 that netlist with the RTL, the early
 sign-off of both levels, the scan shift check's lockup latch case and the SRAM
-pin reset rule. `make signoff` rebuilds both levels to GDS, puts the engineering change and
-the metal-only change on the rebuilt chip, and runs the sign-off command on all
-four, the mask comparison and the project's own checks; `RECORD=1 make signoff` also renews each row in runs/signoff.csv
+pin reset rule. `make signoff` rebuilds both levels to GDS, puts the
+engineering change on the rebuilt chip, and runs the sign-off command on all
+three and the project's own checks; `RECORD=1 make signoff` also renews each row in runs/signoff.csv
 (see [flow/README.rst](flow/README.rst) and
 [flow/checks/README.rst](flow/checks/README.rst)). Each view can be built on
 its own:
@@ -362,11 +419,11 @@ its own:
 | fft_engine to GDS, with its timing models and LEF | `make finish-fft_engine` | build/fft_engine/6_final.*, views/ |
 | the frozen chip to GDS, with seal ring and fill | `make finish-oderzo` (after fft_engine) | build/oderzo/6_final.* |
 | the chip with the front-end format change | `make eco`, then `make eco-equivalence` | build/oderzo_eco/6_final.* |
-| the chip with the metal-only change on spare cells | `make metal-eco`, then `make metal-eco-equivalence` and `make mask-compare` | build/oderzo_metal_eco/6_final.* |
 | spare clusters of a level, by kind and place | `make spare-report-fft_engine`, `make spare-report-oderzo` | build/LEVEL/reports/6_final.spares.rpt |
-| hand-off views of all four: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and the metal-only change's changed masks | `make handoff` (after the four above) | build/handoff/NAME/ with a MANIFEST |
+| hand-off views of all three: GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode | `make handoff` (after the three above) | build/handoff/NAME/ with a MANIFEST |
 | bonding diagram | `make bonding-diagram` | doc/images/bonding.png |
 | room for a change at the capture read registers | `make eco-room LEVEL=oderzo` | build/checks |
+| hold from CS_N rising at the SPI holding register | `make cs-n-hold` | build/checks/oderzo/cs_n_hold.*.rpt |
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its SIGNOFF PASS is signed off. Synthesis, place and route,
