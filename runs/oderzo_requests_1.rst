@@ -71,9 +71,27 @@ The CS_N check, on this layout's final netlist and parasitics::
     PASS cs_n_hold/fast/req_toggle: worst hold slack 0.585 ns at u_core.u_spi.req_toggle$_DFFE_PN0P_/SCD, 0.921 ns at the D pins
     PASS cs_n_hold/fast/hold_write: worst hold slack 1.052 ns at u_core.u_spi.hold_write$_DFFE_PN0P_/D, 1.052 ns at the D pins
 
+The worst path at the fast corner (``build/checks/oderzo/cs_n_hold.fast.rpt``,
+buffers between the pad and the frame reset's gate left out)::
+
+       0.000    0.000 ^ CS_N (in)
+       0.044    0.044 ^ u_pad_CS_N/p2c (sg13g2_IOPadIn)
+       ...      0.544 ^ max_length38278/X (sg13g2_buf_1)
+       0.034    0.577 v _25032_/Y (sg13g2_nand2b_1)
+       ...      0.821 v max_length38506/X (sg13g2_buf_4)
+       0.073    0.895 v _25033_/X (sg13g2_and2_2)
+       0.097    0.991 v load_slew39200/X (sg13g2_buf_1)
+       0.120    1.111 v u_core.u_spi.rx_shift[13]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       0.000    1.111 v u_core.u_spi.hold_data[23]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)
+                1.111   data arrival time
+       0.624    0.624   clock network delay (propagated)
+       0.050    0.674   clock uncertainty
+      -0.095    0.579   library hold time
+                0.532   slack (MET)
+
 The path runs from the pad through the wire buffers to the frame reset's gate
 and buffers, a frame flop's reset-to-output arc and the holding register's
-input, about 1.1 ns at the fast corner, against SCLK's tree of about 0.6 ns.
+input, 1.111 ns at the fast corner, against SCLK's tree of 0.624 ns.
 No hold repair was needed. With the old exception every group reads ``no
 timed hold path``, which ``make signoff-scripts-test`` expects.
 
