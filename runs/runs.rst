@@ -338,3 +338,14 @@ its record.
      - 0
      - 156,585, 530,540, 531,416
      - 56.8%, 57.0%, 57.1%
+   * - ``oderzo_requests_1``, again from a fresh clone of ``0621a3c`` with an
+       empty build
+     - fft_engine, oderzo, oderzo_eco
+     - finish (GDS), sign-off
+     - the same layouts, byte for byte
+     - 0
+     - as above
+     - as above
+     - 0
+     - as above
+     - as above

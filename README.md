@@ -24,8 +24,12 @@ Figures come from the working build's run `oderzo_requests_1` at commit
 in its RTL and the mended request interlock, then `RECORD=1 make signoff`,
 which gives SIGNOFF PASS at fft_engine (unchanged since release 1.2), at the
 chip and at the chip with the front-end format change, in both modes, with
-every project script passing but the listed 1 ms bin. It is not a release
-run. Release 1.2's figures are in its own section below. Cell counts come
+every project script passing but the listed 1 ms bin. A second `RECORD=1
+make signoff` from a fresh clone of `0621a3c` with an empty build rebuilt
+every layout byte for byte, gave the same three verdicts and every figure
+but the bench's run time unchanged, left `runs/signoff.csv` unchanged, and
+passed every project script but the 1 ms bin (24 passed, 1 failed). Neither
+is a release run. Release 1.2's figures are in its own section below. Cell counts come
 from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
