@@ -106,13 +106,14 @@ Verdicts
 
 ::
 
-    SIGNOFF PASS fft_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fft_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS oderzo: 30 passed; not applicable: frozen, rebuilt, faults, record
     SIGNOFF PASS oderzo_eco: 31 passed; not applicable: rebuilt, faults, record
 
-``fft_engine``'s run compared its record with ``runs/signoff.csv``: its layout
-and figures are release 1.2's. The chip's and the changed chip's rows were
-renewed.
+All three ran with ``RECORD=1``. ``fft_engine``'s rows of ``runs/signoff.csv``
+came out unchanged: its layout and figures are release 1.2's, and a run of
+its sign-off alone before, without ``RECORD``, passed the record check too
+(30 passed). The chip's and the changed chip's rows were renewed.
 
 Timing, area and power
 ----------------------
@@ -261,8 +262,7 @@ The run from a fresh clone
 ``0621a3c`` (the release comparison's fix and this record included) with an
 empty build, from 14:49 to 16:47 UTC. It rebuilt both levels and the change:
 the DEF and netlists of the chip and the changed chip are byte for byte
-those above, the three sign-off runs give the same verdicts (fft_engine 29
-checks, its record written) and every figure but the bench's run time (52.6 s
+those above, the three sign-off runs give the same verdicts and every figure but the bench's run time (52.6 s
 at the chip, 59.1 s with the change), and ``runs/signoff.csv`` came out
 unchanged::
 
