@@ -261,10 +261,10 @@ The run from a fresh clone
 ``RECORD=1 make signoff`` then ran once more in a fresh clone of commit
 ``0621a3c`` (the release comparison's fix and this record included) with an
 empty build, from 14:49 to 16:47 UTC. It rebuilt both levels and the change:
-the DEF and netlists of the chip and the changed chip are byte for byte
-those above, the three sign-off runs give the same verdicts and every figure but the bench's run time (52.6 s
-at the chip, 59.1 s with the change), and ``runs/signoff.csv`` came out
-unchanged::
+the DEF and netlists of the chip and the changed chip are byte for byte those
+above, the three sign-off runs give the same verdicts and every figure but the
+bench's run time (52.6 s at the chip, 59.1 s with the change), and
+``runs/signoff.csv`` came out unchanged::
 
     24 passed, 1 failed
     failed: signoff_scripts          (throughput: the 1 ms bin)
