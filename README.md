@@ -290,8 +290,9 @@ Closed:
   which holds every signal shape above Metal5 to the 24 pad connections on
   TopMetal2; fft_engine keeps its Metal5 limit.
 - The project's own checks in `make signoff`: flat timing, utilization, the
-  IR sum, grid current, the four-state reset check, signal layers and
-  clock-path slew pass; the throughput check keeps the 1 ms bin open.
+  IR sum, grid current, the four-state reset check, signal layers, the hold
+  of CS_N's rising edge and clock-path slew pass; the throughput check keeps
+  the 1 ms bin open.
 - fft_engine's setup slack: the drop from +2.03 to +1.32 ns came from the
   repair undoing optional sizing beyond its 0.05 ns aim; with the aim at
   2.0 ns it signs off at +2.40 ns (runs/fft_engine_setup_1.rst).
