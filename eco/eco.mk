@@ -13,8 +13,8 @@ ECO_NAME ?= $(ECO_LEVEL)_eco
 ECO_RESULT := build/$(ECO_NAME)
 
 ECO_TARGETS := eco-src eco-synth eco eco-equivalence
-ECO_TARGETS += eco-design signoff-eco scan-sim-eco signal-layers-eco utilization-eco
-ECO_CHIP_CHECKS := flat-timing-eco ir-drop-eco grid-current-eco reset-x-eco
+ECO_TARGETS += eco-design signoff-eco scan-sim-eco signal-layers-eco utilization-eco cs-n-hold-eco
+ECO_CHIP_CHECKS := flat-timing-eco ir-drop-eco grid-current-eco reset-x-eco throughput-eco
 .PHONY: $(ECO_TARGETS) $(ECO_CHIP_CHECKS)
 ECO_CHECKS_OUT := build/checks/$(ECO_NAME)
 
@@ -43,6 +43,11 @@ grid-current-eco:
 	  $(ECO_NAME) $(ECO_CHECKS_OUT)/$(ECO_LEVEL)/grid_shapes.txt $(SIGNOFF_OUT)/$(ECO_NAME)/ir \
 	  || status=1; \
 	exit $$status
+
+# the bin and acquisition cycles that the changed chip's bench printed in its
+# sign-off run
+throughput-eco:
+	$(CHECK_PYTHON) flow/checks/throughput.py $(SIGNOFF_OUT)/$(ECO_NAME)
 
 # the patched RTL, then the changed layout's netlist with the partition's
 reset-x-eco:
@@ -177,5 +182,10 @@ signal-layers-eco:
 
 utilization-eco:
 	$(ECO_CHECKS) utilization-level
+
+# hold from CS_N rising at the SPI holding register on the changed layout's
+# final netlist and parasitics, slow and fast corners
+cs-n-hold-eco:
+	$(ECO_CHECKS) cs-n-hold-level
 
 endif

@@ -217,7 +217,7 @@ scheme = "other"
 modes = ["func"]
 from = ["CS_N"]
 to = ["u_core.u_spi.phase", "u_core.u_spi.bit_count", "u_core.u_spi.rx_shift", "u_core.u_spi.frame_write", "u_core.u_spi.word_addr", "u_core.u_spi.tx_shift"]
-reason = "CS_N reaches only the asynchronous reset of the SPI frame logic. SCLK runs only inside a frame, so no synchronizer could release that reset, and its release is bounded to 25 ns so that it lands before the first SCLK rise. CS_N may rise right after the SCLK rise that takes a write's last bit, and the clear of the frame flops then reaches the holding register and request toggle, which that same edge loads from them. They are not listed here, because a path to them passes a reset-to-output arc, which this check does not trace. That rising edge keeps its hold check in the constraints, and make cs-n-hold times it with the reset-to-output arcs on, at the slow and fast corners on the final parasitics"
+reason = "CS_N reaches only the asynchronous reset of the SPI frame logic. SCLK runs only inside a frame, so no synchronizer could release that reset, and its release is bounded to 25 ns so that it lands before the first SCLK rise. CS_N may rise right after the SCLK rise that takes a write's last bit, and the clear of the frame flops then reaches the holding register and request toggle, which that same edge loads from them. They are not listed here, because a path to them passes a reset-to-output arc, which this check does not trace. That rising edge keeps its hold check in the constraints, and make cs-n-hold-eco times it on this layout with the reset-to-output arcs on, at the slow and fast corners on its final netlist and parasitics"
 
 [[crossing]]
 scheme = "other"

@@ -48,6 +48,8 @@ step flat_timing_oderzo_eco make flat-timing-eco
 step ir_drop_oderzo_eco make ir-drop-eco
 step grid_current_oderzo_eco make grid-current-eco
 step reset_x_oderzo_eco make reset-x-eco
+step cs_n_hold_oderzo_eco make cs-n-hold-eco
+step throughput_oderzo_eco make throughput-eco
 
 # spare clusters of both levels, and the placement check on bad copies of the chip's
 step spare_report_fft_engine make spare-report-fft_engine

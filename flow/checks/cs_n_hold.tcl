@@ -49,7 +49,7 @@ foreach file [list {*}$lefs {*}$libs $netlist $spef $sdc] {
   }
 }
 item $tag/files [expr {[llength $missing] == 0}] \
-  [expr {[llength $missing] ? "missing [join $missing {, }]" : "netlist, parasitics, Liberty and $sdc present"}]
+  [expr {[llength $missing] ? "missing [join $missing {, }]" : "$netlist, $spef, Liberty and $sdc present"}]
 if {[llength $missing]} {
   finish
 }
