@@ -41,8 +41,9 @@ Pins
      - in
      - east
      - a rising edge requests a capture (asynchronous, held high or low for at
-       least two CORE_CLK periods); a level held across the release of RST_N
-       is not an edge
+       least two CORE_CLK periods); a level held across the release of RST_N,
+       or an edge before the third CORE_CLK rise after RST_N rises, is not a
+       request
    * - SCLK
      - in
      - east

@@ -17,7 +17,7 @@ index 568180d..a98d588 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d165894..2197b88 100644
+index 0e8cc6e..36654c8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -31,8 +31,8 @@ Pins
@@ -31,7 +31,7 @@ index d165894..2197b88 100644
     * - FE_EN
       - out
       - west
-@@ -147,7 +147,7 @@ ignores writes.
+@@ -148,7 +148,7 @@ ignores writes.
     * - 0x001
       - CONFIG
       - read, write
@@ -40,7 +40,7 @@ index d165894..2197b88 100644
     * - 0x002
       - CONTROL
       - write, reads 0
-@@ -238,7 +238,8 @@ bits 31:4 of IRQ_EN and IRQ_STATUS.
+@@ -239,7 +239,8 @@ bits 31:4 of IRQ_EN and IRQ_STATUS.
       - 16
       - FE_FORMAT
       - 0
@@ -50,7 +50,7 @@ index d165894..2197b88 100644
     * - CONTROL
       - 0
       - START
-@@ -371,6 +372,44 @@ and does not count them. After an interrupt the host clears it and reads the
+@@ -372,6 +373,44 @@ and does not count them. After an interrupt the host clears it and reads the
  valid bits to learn which satellites have finished. Each enabled satellite
  that the search finishes sets it once, the last one before SEARCH_DONE is set.
  
@@ -95,7 +95,7 @@ index d165894..2197b88 100644
  Twiddles
  ~~~~~~~~
  
-@@ -490,7 +529,8 @@ Where requests meet
+@@ -491,7 +530,8 @@ Where requests meet
     * - Host read of TWID during a search, or of CAP during a capture or search
       - returns 0, STATUS.WINDOW_REFUSED set
     * - Host write to CONFIG or a scale register during a search
