@@ -362,7 +362,8 @@ the chip (setup +1.087 ns, hold +0.070 ns, both modes at every corner, DRC and
 LVS clean, 26.84 mW against 34.0) and at the chip with the front-end format
 change (0.30% of cells changed, setup +1.087 ns, hold +0.070 ns, 26.85 mW).
 CS_N rising has +0.532 ns of hold at the SPI holding register at the fast
-corner (``make cs-n-hold``). Every project script passes but the listed 1 ms
+corner (``make cs-n-hold``), and +0.533 ns on the changed chip (``make
+cs-n-hold-eco``). Every project script passes at both but the listed 1 ms
 bin. The figures of releases 1.2, 1.1 and 1.0 follow.
 
 Release 1.2 (spare cells and a metal-only change) is commit ``cb8b9e9``. Its

@@ -59,38 +59,44 @@ from the runs named.
 | scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,420-1,421 flops, 2 lockup latches | own scan shift simulation |
 | room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +5.014 ns, 37,292 sites (67,663 um2) | make eco-room |
 
-## Where requests meet: the chip laid out again
+## The chip after release 1.2
 
-Six faults were found in release 1.2 and mended together, with one new
-layout of the chip (runs/oderzo_requests_1.rst):
+The chip's present layout is a synthesis and layout of the RTL at commit
+`28dc6e0`, on release 1.2's outline and pad ring, with fft_engine's release
+1.2 layout as its partition. Its RTL carries the per-satellite interrupt
+SAT_DONE (IRQ_STATUS[3]; host interface, section Fields) and orders the
+requests that meet as the host interface gives them (section Where requests
+meet). The figures in the table above come from the working build's run
+`oderzo_requests_1` (runs/oderzo_requests_1.rst); this layout has had no
+release run.
 
-- A START landing in a capture's last cycle was lost; it now starts the
-  search as the capture ends.
-- An ABORT or soft reset in that cycle let a held start run; it now drops it.
-- A CAPTURE pin edge in an ABORT's cycle was neither accepted nor refused;
-  the ABORT now acts first and the request is accepted or refused.
-- A capture request during the soft reset, and CONTROL.CAPTURE written with
-  SOFT_RESET, were dropped without a flag; they now set CAP_REFUSED and ERROR
-  once the soft reset ends.
-- CAPTURE held high across the release of RST_N set CAP_REFUSED and ERROR;
-  edges now count from the third cycle after reset.
-- The hold exception on CS_N covered its rising edge, which clears the SPI
-  frame flops while the holding register loads from them. It now covers the
-  release alone, and `make cs-n-hold` times the rising edge with the timer's
-  reset-to-output arcs at the slow and fast corners (+0.532 ns worst).
+SAT_DONE is part of the RTL, so the metal-only change that put it on release
+1.2's chip is not built. Its patch, scripts, tests and sign-off configuration
+(`eco/sat_done.patch`, `eco/metal_eco.mk`, `tests/metal_eco/`,
+`signoff/oderzo_metal_eco.toml`) stay in the tree, outside the build and CI,
+and run at commit `36d6f45`.
 
-The chip bench's `interlock` and `rst` runs test each of the first five
-cases, and fail on the RTL before the fix. The new layout also carries the
-per-satellite interrupt SAT_DONE in its RTL, so the metal-only change that
-put it on release 1.2's chip is no longer built: its patch, scripts, tests
-and sign-off configuration (`eco/sat_done.patch`, `eco/metal_eco.mk`,
-`tests/metal_eco/`, `signoff/oderzo_metal_eco.toml`) stay in the tree and run
-at commit `36d6f45`. The front-end format change was renewed on the new
-layout: 81 cells added and 9 removed of 30,271 (0.30%), both equivalence
-steps EQUIVALENT, SIGNOFF PASS oderzo_eco with 31 checks, 26.85 mW.
-`runs/signoff.csv` holds this run's chip and changed-chip rows; its
-fft_engine rows came out of this run unchanged from release 1.2's, and its
-oderzo_metal_eco rows are release 1.2's.
+The front-end format change on this layout adds 81 cells and removes 9 of
+30,271 (0.30%, limit 2%), with outline, pins, pin order and the placement of
+kept cells unchanged (frozen check), and both equivalence steps give
+EQUIVALENT. Its figures beside the chip's:
+
+| figure | chip | with the front-end format change |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| setup / hold, every corner and mode | +1.087 / +0.070 ns | +1.087 / +0.070 ns |
+| setup from the capture read registers into the resampler | | +5.964 ns |
+| hold from CS_N rising at the SPI holding register, slow / fast | +1.420 / +0.532 ns | +1.420 / +0.533 ns |
+| flat timing across both levels, setup / hold | +0.832 / +0.068 ns | +0.832 / +0.068 ns |
+| placed cells, utilization | 30,271, 57.0% | 30,343, 57.1% |
+| IR sums VDD / VSS, grid current | 0.264% / 0.303%, 53.5% | 0.264% / 0.303%, 53.5% |
+| scan chains | 1,420-1,421 flops | 1,420-1,422 flops (0.14% apart) |
+| signals above Metal5 | 24, all on pad connections | 24, all on pad connections |
+| 1 ms bin (open, R3) | 24,638 cycles | 24,638 cycles |
+| workload power (goal 34.0 mW) | 26.84 mW | 26.85 mW |
+
+`runs/signoff.csv` holds this layout's chip and changed-chip rows; its
+fft_engine and oderzo_metal_eco rows are release 1.2's.
 
 ## Release 1.2
 
@@ -228,12 +234,8 @@ chip's limits with its power goal, and SIGNOFF PASS, 32 checks, with the release
 the patch's context and the frozen list were renewed once more on the chip
 with spares: 87 cells added, 6 removed and 0 resized of 29,249 (0.32%), setup
 +1.617 ns, hold +0.076 ns, 26.96 mW, SIGNOFF PASS with and without the
-release bars (runs/release_3.rst). On the chip laid out again with SAT_DONE
-and the mended interlock, the patch was rebased (its RTL unchanged, its two
-bench runs joined into one) and the frozen list renewed: 81 cells added, 9
-removed and 0 resized of 30,271 (0.30%), setup +1.087 ns, hold +0.070 ns,
-decode +5.964 ns, 26.85 mW, SIGNOFF PASS with 31 checks
-(runs/oderzo_requests_1.rst).
+release bars (runs/release_3.rst). Its figures on the present layout are in
+the section The chip after release 1.2.
 
 | figure | release 1.0 with the change | release 1.1 frozen chip | release 1.1 with the change |
 |---|---|---|---|
@@ -291,8 +293,9 @@ Closed:
   TopMetal2; fft_engine keeps its Metal5 limit.
 - The project's own checks in `make signoff`: flat timing, utilization, the
   IR sum, grid current, the four-state reset check, signal layers, the hold
-  of CS_N's rising edge and clock-path slew pass; the throughput check keeps
-  the 1 ms bin open.
+  of CS_N's rising edge and clock-path slew pass, at the chip and (but
+  clock-path slew, which reads the shared constraints) at the changed chip;
+  the throughput check keeps the 1 ms bin open at both.
 - fft_engine's setup slack: the drop from +2.03 to +1.32 ns came from the
   repair undoing optional sizing beyond its 0.05 ns aim; with the aim at
   2.0 ns it signs off at +2.40 ns (runs/fft_engine_setup_1.rst).
@@ -323,9 +326,10 @@ Closed:
 
 - The requests that meet a capture's end, an ABORT, a soft reset or the
   release of RST_N, and the hold of CS_N's rising edge: mended in the RTL and
-  constraints, tested by the chip bench and `make cs-n-hold`, and signed off on
-  a new layout of the chip with SAT_DONE in its RTL and the front-end format
-  change renewed on it (runs/oderzo_requests_1.rst).
+  constraints, tested by the chip bench, `make cs-n-hold` on the chip and
+  `make cs-n-hold-eco` on the changed chip, and signed off on a new layout of
+  the chip with SAT_DONE in its RTL and the front-end format change on it
+  (runs/oderzo_requests_1.rst).
 
 - Release 1.1 (workload power): from a fresh clone of `689c954`, `make
   signoff` and the release bars give SIGNOFF PASS at fft_engine, the chip and
@@ -348,7 +352,8 @@ Open:
   clone.
 - The sign-off command's hold check leaves out the reset-to-output arcs, so
   it does not time CS_N's rising edge against the SPI holding register; the
-  project's `make cs-n-hold` stands in. Its crossing check does not trace
+  project's `make cs-n-hold` (chip) and `make cs-n-hold-eco` (changed chip)
+  stand in. Its crossing check does not trace
   those arcs either, so the CS_N entry names the holding register and toggle
   only in its reason.
 - The metal-only change runs at commit `36d6f45` only. The plan's buffering
@@ -428,7 +433,7 @@ its own:
 | hand-off views of all three: GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode | `make handoff` (after the three above) | build/handoff/NAME/ with a MANIFEST |
 | bonding diagram | `make bonding-diagram` | doc/images/bonding.png |
 | room for a change at the capture read registers | `make eco-room LEVEL=oderzo` | build/checks |
-| hold from CS_N rising at the SPI holding register | `make cs-n-hold` | build/checks/oderzo/cs_n_hold.*.rpt |
+| hold from CS_N rising at the SPI holding register | `make cs-n-hold`, `make cs-n-hold-eco` | build/checks/oderzo/cs_n_hold.*.rpt, build/checks/oderzo_eco/oderzo/ |
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its SIGNOFF PASS is signed off. Synthesis, place and route,
