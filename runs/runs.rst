@@ -349,3 +349,15 @@ its record.
      - 0
      - as above
      - as above
+   * - ``oderzo_requests_2`` (``make signoff`` with the changed chip's CS_N
+       hold and throughput checks, from a fresh clone of ``cf495e1`` with an
+       empty build)
+     - fft_engine, oderzo, oderzo_eco
+     - finish (GDS), sign-off
+     - the same layouts as ``oderzo_requests_1``, byte for byte
+     - 0
+     - as in that run
+     - as in that run
+     - 0
+     - as in that run
+     - as in that run

@@ -20,17 +20,17 @@ diagram [doc/pads.rst](doc/pads.rst) and the integration notes
 ## Targets and results
 
 Figures come from the working build's run `oderzo_requests_1` at commit
-`45e18b4` (runs/oderzo_requests_1.rst): the chip laid out anew with SAT_DONE
-in its RTL and the mended request interlock, then `RECORD=1 make signoff`,
-which gives SIGNOFF PASS at fft_engine (unchanged since release 1.2), at the
-chip and at the chip with the front-end format change, in both modes, with
-every project script passing but the listed 1 ms bin. A second `RECORD=1
-make signoff` from a fresh clone of `0621a3c` with an empty build rebuilt
-every layout byte for byte, gave the same three verdicts and every figure
-but the bench's run time unchanged, left `runs/signoff.csv` unchanged, and
-passed every project script but the 1 ms bin (24 passed, 1 failed). Neither
-is a release run. Release 1.2's figures are in its own section below. Cell counts come
-from the runs named.
+`45e18b4` (runs/oderzo_requests_1.rst), `RECORD=1 make signoff` on the
+chip's present layout, which gives SIGNOFF PASS at fft_engine (unchanged
+since release 1.2), at the chip and at the chip with the front-end format
+change, in both modes. `RECORD=1 make signoff` from a fresh clone of
+`cf495e1` with an empty build (`oderzo_requests_2`,
+runs/oderzo_requests_2.rst) rebuilt every layout byte for byte, gave the same
+three verdicts and figures, left `runs/signoff.csv` unchanged, and ran every
+project script on the chip and on the changed chip: 25 steps passed and 2
+failed, the throughput check at each with the listed 1 ms bin. Neither is a
+release run. Release 1.2's figures are in its own section below. Cell counts
+come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
@@ -66,9 +66,9 @@ The chip's present layout is a synthesis and layout of the RTL at commit
 1.2 layout as its partition. Its RTL carries the per-satellite interrupt
 SAT_DONE (IRQ_STATUS[3]; host interface, section Fields) and orders the
 requests that meet as the host interface gives them (section Where requests
-meet). The figures in the table above come from the working build's run
-`oderzo_requests_1` (runs/oderzo_requests_1.rst); this layout has had no
-release run.
+meet). The figures in the table above and below come from the runs
+`oderzo_requests_1` and `oderzo_requests_2`, which built the same layouts;
+this layout has had no release run.
 
 SAT_DONE is part of the RTL, so the metal-only change that put it on release
 1.2's chip is not built. Its patch, scripts, tests and sign-off configuration
