@@ -347,9 +347,10 @@ Open:
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- The chip laid out with SAT_DONE and the mended interlock is signed off in
-  the working build (`oderzo_requests_1`), not by a release run from a fresh
-  clone.
+- The chip's present layout is signed off by `make signoff` in the working
+  build and from a fresh clone (`oderzo_requests_1`, `oderzo_requests_2`),
+  not by a release run: no release commit is named for it and the release
+  bars (`signoff run --release`) have not run on it.
 - The sign-off command's hold check leaves out the reset-to-output arcs, so
   it does not time CS_N's rising edge against the SPI holding register; the
   project's `make cs-n-hold` (chip) and `make cs-n-hold-eco` (changed chip)
