@@ -648,7 +648,11 @@ and scan enable.
        write-back; ``fo_index`` is ``j`` for the forward pair ``2j``,
        ``2j+1``, and ``a`` for the inverse pair ``a``, ``a+1024``
 
-``rd_data`` and ``fo_data`` are 0 in a cycle whose valid bit is low. The two
+``rd_data`` and ``fo_data`` are 0 in a cycle whose valid bit is low. From the
+first clock edge with ``rst_n`` low every output is known but ``scan_out``
+(the last register of each chain) and ``tw_rdata`` (defined only beside
+``tw_rvalid``), and with no request since the reset the valid bits,
+``fft_busy``, ``fft_done`` and ``fft_ovf`` are low. The two
 lanes of ``ld_`` and of ``rd_`` must address different banks in one cycle, and ``ld_`` and ``rd_`` together must address four different banks. The
 load, read and twiddle ports are used only while ``fft_busy`` is low. The RTL
 asserts each of these rules.

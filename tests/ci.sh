@@ -91,6 +91,11 @@ step early_oderzo signoff run signoff/oderzo.toml \
 # the scan shift check's lockup latch case, and its bad copies
 step scan_lockup_case make scan-sim-lockup LEVEL=fft_engine
 
+# fft_engine's outputs from a power-on reset on its RTL, and the check on a
+# copy whose read lane request register has no reset value
+step partition_reset_rtl make partition-reset-rtl
+step partition_reset_bad_rtl make partition-reset-test
+
 # structural rule of the SRAM pin registers, and its bad case
 step sram_pin_reset python3 flow/checks/sram_pin_reset.py \
   build/fft_engine/1_synth.v build/fft_engine/3_place.v build/oderzo/1_synth.v

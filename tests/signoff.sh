@@ -42,6 +42,7 @@ step scan_sim_lockup_case make scan-sim-lockup LEVEL=oderzo
 step eco_room make eco-room LEVEL=oderzo
 step signoff_scripts make signoff-scripts
 step signoff_scripts_bad_inputs make signoff-scripts-test
+step partition_reset_bad_rtl make partition-reset-test
 step signal_layers_oderzo_eco make signal-layers-eco
 step utilization_oderzo_eco make utilization-eco
 step flat_timing_oderzo_eco make flat-timing-eco

@@ -9,12 +9,14 @@
 include tools/checks.mk
 
 CHECKS_OUT := build/checks
+CHECK_TEST := $(CHECKS_OUT)/test
+CASES := tests/cases
 SIGNOFF_OUT := build/signoff
 CHIP_LEVEL := oderzo
 PARTITION_LEVELS := fft_engine
 CHECK_LEVELS := $(PARTITION_LEVELS) $(CHIP_LEVEL)
 SIGNOFF_CHECKS := flat-timing utilization ir-drop grid-current reset-x throughput clock-slew \
-	signal-layers cs-n-hold
+	signal-layers cs-n-hold partition-reset
 CHECK_PYTHON ?= python3
 
 # the specification's limits; the utilization target holds within a tolerance
@@ -32,12 +34,19 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 RESET_X_RTL := $(sort $(wildcard rtl/lib/*.v rtl/fft_engine/*.v rtl/core/*.v))
 RESET_X_NETLISTS := $(foreach level,$(CHECK_LEVELS),build/$(level)/6_final.v) flow/checks/bondpad_70x70.v
 
+# the partition's reset check: its RTL, the random two-state starts, and its
+# final netlist
+PARTITION_RESET_RTL := $(sort $(wildcard rtl/lib/*.v rtl/fft_engine/*.v))
+PARTITION_RESET_SEEDS := 1 2 3
+PARTITION_RESET_NETLIST := build/fft_engine/6_final.v
+
 # item lines and closing lines of a log
 CHECK_LINES := grep -E '^(PASS|FAIL|OPEN|N/A) |^[0-9]+ passed, [0-9]+ failed$$' || true
 
 ifndef LEVEL
 
 .PHONY: signoff-scripts signoff-scripts-test $(SIGNOFF_CHECKS)
+.PHONY: partition-reset-rtl partition-reset-test
 signoff-scripts:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -98,12 +107,59 @@ signal-layers:
 cs-n-hold:
 	$(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) cs-n-hold-level
 
+# fft_engine's outputs from a power-on reset: its RTL in four states from X
+# and in two states from random starts, then its final netlist in four states
+partition-reset-rtl:
+	@mkdir -p $(CHECKS_OUT)/fft_engine
+	@{ $(PARTITION_RESET_RUN) $(PARTITION_RESET_RTL) $(SIM_MODELS) flow/checks/partition_reset_tb.sv +run=rtl || true; \
+	   for seed in $(PARTITION_RESET_SEEDS); do \
+	     $(PARTITION_RESET_RUN) $(call PARTITION_RESET_RANDOM,$$seed) $(PARTITION_RESET_RTL) $(SIM_MODELS) \
+	       flow/checks/partition_reset_tb.sv +run=random$$seed || true; \
+	   done; \
+	 } 2>&1 | tee $(CHECKS_OUT)/fft_engine/partition_reset_rtl.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/fft_engine/partition_reset_rtl.log $(words rtl $(PARTITION_RESET_SEEDS))
+
+partition-reset: partition-reset-rtl
+	@{ [ -r $(PARTITION_RESET_NETLIST) ] || echo "FAIL netlist/files: missing $(PARTITION_RESET_NETLIST)"; \
+	   $(PARTITION_RESET_RUN) $(PARTITION_RESET_NETLIST) $(SIM_MODELS) flow/checks/partition_reset_tb.sv +run=netlist || true; \
+	 } 2>&1 | tee $(CHECKS_OUT)/fft_engine/partition_reset_netlist.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/fft_engine/partition_reset_netlist.log 1
+
+# The reset check on a copy of the partition's RTL whose read lane request
+# register has no reset value: each RTL session must fail on rd_valid or the
+# read data.
+PARTITION_RESET_CASE := $(CHECK_TEST)/partition_reset
+partition-reset-test:
+	@rm -rf $(PARTITION_RESET_CASE) && mkdir -p $(PARTITION_RESET_CASE)/rtl
+	@cp -r rtl/lib rtl/fft_engine $(PARTITION_RESET_CASE)/rtl/
+	@sed -i -f $(CASES)/partition_reset/lane_en_pin_reset.sed $(PARTITION_RESET_CASE)/rtl/fft_engine/fft_engine.v
+	@changed=$$(diff rtl/fft_engine/fft_engine.v $(PARTITION_RESET_CASE)/rtl/fft_engine/fft_engine.v | grep -c '^>' || true); \
+	if [ "$$changed" != 1 ]; then echo "FAIL test/partition_reset_case: $$changed lines changed, not 1"; exit 1; fi
+	@passed=0; failed=0; \
+	rtl=$$(ls $(PARTITION_RESET_CASE)/rtl/fft_engine/*.v $(PARTITION_RESET_CASE)/rtl/lib/*.v | sort); \
+	expect_fail() { \
+	  name=$$1; pattern=$$2; shift 2; \
+	  if "$$@" > $(PARTITION_RESET_CASE)/$$name.log 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status = 1 ] && grep -qE "$$pattern" $(PARTITION_RESET_CASE)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "PASS test/partition_reset_$$name: failed with '$$(grep -m1 -E "$$pattern" $(PARTITION_RESET_CASE)/$$name.log)'"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL test/partition_reset_$$name: did not fail as expected, see $(PARTITION_RESET_CASE)/$$name.log"; \
+	  fi; \
+	}; \
+	expect_fail rtl '^FAIL rtl/rd_valid: ' \
+	  $(PARTITION_RESET_RUN) $$rtl $(SIM_MODELS) flow/checks/partition_reset_tb.sv +run=rtl; \
+	for seed in $(PARTITION_RESET_SEEDS); do \
+	  expect_fail random$$seed "^FAIL random$$seed/rd_(valid|data[01]): " \
+	    $(PARTITION_RESET_RUN) $(call PARTITION_RESET_RANDOM,$$seed) $$rtl $(SIM_MODELS) \
+	      flow/checks/partition_reset_tb.sv +run=random$$seed; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
 # Each check on a bad input: a short clock and a wide hold margin, a layout
 # with few cells, drops over the limit, an overloaded rail, an output from a
 # register without reset, a slow bin, a clock-path slew limit and a core net
 # on TopMetal1, and the hold exception on both edges of CS_N.
-CHECK_TEST := $(CHECKS_OUT)/test
-CASES := tests/cases
 signoff-scripts-test:
 	@rm -rf $(CHECK_TEST) && mkdir -p $(CHECK_TEST)
 	@passed=0; failed=0; \
