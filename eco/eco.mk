@@ -14,6 +14,7 @@ ECO_RESULT := build/$(ECO_NAME)
 
 ECO_TARGETS := eco-src eco-synth eco eco-equivalence
 ECO_TARGETS += eco-design signoff-eco scan-sim-eco signal-layers-eco utilization-eco cs-n-hold-eco
+ECO_TARGETS += top-metal-space-eco
 ECO_CHIP_CHECKS := flat-timing-eco ir-drop-eco grid-current-eco reset-x-eco throughput-eco
 .PHONY: $(ECO_TARGETS) $(ECO_CHIP_CHECKS)
 ECO_CHECKS_OUT := build/checks/$(ECO_NAME)
@@ -187,5 +188,9 @@ utilization-eco:
 # final netlist and parasitics, slow and fast corners
 cs-n-hold-eco:
 	$(ECO_CHECKS) cs-n-hold-level
+
+# the kit's spacing of wide TopMetal2 lines in the changed layout's final GDS
+top-metal-space-eco:
+	$(ECO_CHECKS) top-metal-space-level
 
 endif

@@ -96,6 +96,9 @@ step scan_lockup_case make scan-sim-lockup LEVEL=fft_engine
 step partition_reset_rtl make partition-reset-rtl
 step partition_reset_bad_rtl make partition-reset-test
 
+# the spacing check of wide TopMetal2 lines on its good and bad layouts
+step top_metal_space_bad_layouts make top-metal-space-test
+
 # structural rule of the SRAM pin registers, and its bad case
 step sram_pin_reset python3 flow/checks/sram_pin_reset.py \
   build/fft_engine/1_synth.v build/fft_engine/3_place.v build/oderzo/1_synth.v

@@ -43,6 +43,7 @@ step eco_room make eco-room LEVEL=oderzo
 step signoff_scripts make signoff-scripts
 step signoff_scripts_bad_inputs make signoff-scripts-test
 step partition_reset_bad_rtl make partition-reset-test
+step top_metal_space_bad_layouts make top-metal-space-test
 step signal_layers_oderzo_eco make signal-layers-eco
 step utilization_oderzo_eco make utilization-eco
 step flat_timing_oderzo_eco make flat-timing-eco
@@ -50,6 +51,7 @@ step ir_drop_oderzo_eco make ir-drop-eco
 step grid_current_oderzo_eco make grid-current-eco
 step reset_x_oderzo_eco make reset-x-eco
 step cs_n_hold_oderzo_eco make cs-n-hold-eco
+step top_metal_space_oderzo_eco make top-metal-space-eco
 step throughput_oderzo_eco make throughput-eco
 
 # spare clusters of both levels, and the placement check on bad copies of the chip's

@@ -16,7 +16,7 @@ CHIP_LEVEL := oderzo
 PARTITION_LEVELS := fft_engine
 CHECK_LEVELS := $(PARTITION_LEVELS) $(CHIP_LEVEL)
 SIGNOFF_CHECKS := flat-timing utilization ir-drop grid-current reset-x throughput clock-slew \
-	signal-layers cs-n-hold partition-reset
+	signal-layers cs-n-hold partition-reset top-metal-space
 CHECK_PYTHON ?= python3
 
 # the specification's limits; the utilization target holds within a tolerance
@@ -46,7 +46,7 @@ CHECK_LINES := grep -E '^(PASS|FAIL|OPEN|N/A) |^[0-9]+ passed, [0-9]+ failed$$' 
 ifndef LEVEL
 
 .PHONY: signoff-scripts signoff-scripts-test $(SIGNOFF_CHECKS)
-.PHONY: partition-reset-rtl partition-reset-test
+.PHONY: partition-reset-rtl partition-reset-test top-metal-space-test
 signoff-scripts:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -153,6 +153,37 @@ partition-reset-test:
 	    $(PARTITION_RESET_RUN) $(call PARTITION_RESET_RANDOM,$$seed) $$rtl $(SIM_MODELS) \
 	      flow/checks/partition_reset_tb.sv +run=random$$seed; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# the kit's spacing of wide TopMetal2 lines (TM2.bR) in the chip's final GDS;
+# fft_engine has no TopMetal2 of its own, and the chip's GDS holds its layout
+top-metal-space:
+	$(MAKE) --no-print-directory LEVEL=$(CHIP_LEVEL) top-metal-space-level
+
+# The spacing check on small layouts made in the build folder: two must be
+# rejected, three accepted, and a missing file rejected.
+TOP_METAL_CASES := $(CHECK_TEST)/top_metal_space
+top-metal-space-test:
+	@rm -rf $(TOP_METAL_CASES) && mkdir -p $(TOP_METAL_CASES)
+	$(PYTHON_EXE) $(CASES)/top_metal_space/make_cases.py $(TOP_METAL_CASES)
+	@passed=0; failed=0; \
+	expect() { \
+	  name=$$1; want=$$2; pattern=$$3; \
+	  if $(PYTHON_EXE) flow/checks/top_metal_space.py $(TOP_METAL_CASES)/$$name.gds > $(TOP_METAL_CASES)/$$name.log 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status = $$want ] && grep -qE "$$pattern" $(TOP_METAL_CASES)/$$name.log; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS test/top_metal_$$name: exit $$status with '$$(grep -m1 -E "$$pattern" $(TOP_METAL_CASES)/$$name.log | cut -c1-100)'"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL test/top_metal_$$name: exit $$status, see $(TOP_METAL_CASES)/$$name.log"; \
+	  fi; \
+	}; \
+	expect wide_close 1 '^FAIL rule/TM2\.bR: 1 of .* at \(50\.00, 12\.00\)'; \
+	expect narrow_beside_wide 1 '^FAIL rule/TM2\.bR: 1 of '; \
+	expect wide_apart 0 '^PASS rule/TM2\.bR: 0 of '; \
+	expect short_run 0 '^PASS rule/TM2\.bR: 0 of '; \
+	expect narrow_pair 0 '^PASS rule/TM2\.bR: 0 of '; \
+	expect missing 1 '^FAIL input/gds: cannot read'; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -298,6 +329,14 @@ cs-n-hold-level:
 	    $(PNR_RUN) flow/checks/cs_n_hold.tcl 2>&1 || true; \
 	done | tee $(CHECKS_OUT)/$(LEVEL)/cs_n_hold.log | { $(CHECK_LINES); }
 	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(LEVEL)/cs_n_hold.log 2
+
+SPACE_GDS ?= $(BUILD)/6_final.gds
+.PHONY: top-metal-space-level
+top-metal-space-level:
+	@mkdir -p $(CHECKS_OUT)/$(LEVEL)
+	@$(PYTHON_EXE) flow/checks/top_metal_space.py $(SPACE_GDS) 2>&1 \
+	  | tee $(CHECKS_OUT)/$(LEVEL)/top_metal_space.log | { $(CHECK_LINES); }
+	$(CHECK_PYTHON) flow/checks/tally.py $(CHECKS_OUT)/$(LEVEL)/top_metal_space.log 1
 
 SIGNAL_DEF ?= $(BUILD)/6_final.def
 signal-layers-level:
