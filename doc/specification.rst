@@ -797,7 +797,10 @@ A TopMetal1 and TopMetal2 core ring lies inside the pad ring and the seven core
 supply pairs feed it. Each VDD and VSS pad joins the ring of its net by one
 strap, at most 20 um wide (wider TopMetal needs slits), onto its own core-side
 pin, and no other pad cell joins the ring, so that the pad cells' supply rails,
-which run round the whole pad ring, carry no core current. TopMetal2 horizontal and TopMetal1 vertical straps cover
+which run round the whole pad ring, carry no core current. The ring's wires
+are 10 um wide and 5 um apart on both layers, since the kit asks 5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (rule TM2.bR),
+which a project script checks on the chip's GDS. TopMetal2 horizontal and TopMetal1 vertical straps cover
 the core, Metal1 rails run the rows, and Metal5 straps over each SRAM reach its
 Metal4 VDD!, VDDARRAY! and VSS! pins. ``fft_engine`` has its own Metal1, Metal5
 and TopMetal1 grid with its supply pins on TopMetal1, which the top joins from

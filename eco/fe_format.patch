@@ -106,7 +106,7 @@ index 0e8cc6e..36654c8 100644
       - taken; a satellite reads its six words when its turn starts, so the
         write reaches the satellites not yet started (the EN bits are latched at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 3faea49..de85727 100644
+index cc87298..8c0ba67 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -37,18 +37,18 @@ Normal operation
@@ -237,7 +237,7 @@ index 3faea49..de85727 100644
     * - CS_N high
       - one SCLK period between frames
       - holds the SPI bit counter and shift register in reset; the holding
-@@ -976,14 +1000,16 @@ the only other bank that holds through its workload (the transform settings, 13
+@@ -979,14 +1003,16 @@ the only other bank that holds through its workload (the transform settings, 13
  flops) would save about 0.06 mW, while a second gate made the tree builder split
  the datapath gate's clusters and cost 0.26 mW of clock tree.
  

@@ -11,9 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The ring sits in the gap between the pad ring and the core, and
 # the supply pad straps below join it to the pads. TopMetal1 runs upright and
-# TopMetal2 across the core, down to the Metal1 rails of the rows.
+# TopMetal2 across the core, down to the Metal1 rails of the rows. The ring's
+# wires are 10 um wide and run the length of each side, so the kit's spacing
+# of TopMetal2 lines wider than 5 um over a run of more than 50 um, 5 um,
+# holds between them; it is kept on TopMetal1 too.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20.0 \
