@@ -266,10 +266,9 @@ start = "build/oderzo/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
   "_23058_", "_23072_", "_23114_", "_23118_",
-  "_33330_", "_33331_", "_33333_",
-  "max_length38474", "max_length38475"
+  "_33330_", "_33331_", "_33333_"
 ]
-reason = "the change gives the resampler's word registers and one read-back bit new input cones, and removes the gates and buffers of their old cones that nothing reads any more. The names are those of the change on the chip laid out with SAT_DONE and the mended interlock (reports/5_eco.changes.rpt), and must be renewed when the change is rebuilt on another start"
+reason = "the change gives the resampler's word registers and one read-back bit new input cones, and removes the gates of their old cones that nothing reads any more. The names are those of the change on the chip laid out with its core ring wires 5 um apart (reports/5_eco.changes.rpt), and must be renewed when the change is rebuilt on another start"
 
 # The change must stay under 2% of the start's placed cells, fill aside. The
 # start's count is the final count less the added cells plus the removed ones.
