@@ -83,8 +83,8 @@ release run, whose layouts are those of the working build's run
 spare cells, whose clocks are tied, and ``fft_engine`` draws 0.09 mW more. The
 chip with the front-end format change draws 26.96 mW and the chip with the
 metal-only change 26.96 mW. The chip laid out again with SAT_DONE in its RTL
-draws 26.84 mW, and with the front-end format change 26.85 mW
-(``runs/power_oderzo_requests_1.rst``).
+and its ring wires 5 um apart draws 26.82 mW, and with the front-end format
+change 26.83 mW (``runs/power_oderzo_ring_1.rst``).
 
 Clocks
 ------
@@ -355,16 +355,19 @@ output. The models have some limits that a reader should know:
 Sign-off status
 ---------------
 
-The chip laid out anew with SAT_DONE in its RTL and the mended request
-interlock (working-build run ``oderzo_requests_1`` at commit ``45e18b4``, not
-a release run) gives SIGNOFF PASS at ``fft_engine`` (release 1.2's layout), at
-the chip (setup +1.087 ns, hold +0.070 ns, both modes at every corner, DRC and
-LVS clean, 26.84 mW against 34.0) and at the chip with the front-end format
-change (0.30% of cells changed, setup +1.087 ns, hold +0.070 ns, 26.85 mW).
-CS_N rising has +0.532 ns of hold at the SPI holding register at the fast
-corner (``make cs-n-hold``), and +0.533 ns on the changed chip (``make
-cs-n-hold-eco``). Every project script passes at both but the listed 1 ms
-bin. The figures of releases 1.2, 1.1 and 1.0 follow.
+The chip laid out with SAT_DONE in its RTL, the mended request interlock and
+its core ring wires 5 um apart (run ``oderzo_ring_1``, from a fresh clone of
+commit ``c99062e`` with the changed chip's frozen list of ``84d2198``, not a
+release run) gives SIGNOFF PASS at ``fft_engine`` (release 1.2's layout), at
+the chip (setup +1.501 ns, hold +0.074 ns, both modes at every corner, DRC and
+LVS clean, 26.82 mW against 34.0) and at the chip with the front-end format
+change (0.30% of cells changed, setup +1.501 ns, hold +0.074 ns,
+26.83 mW). CS_N rising has +0.168 ns of hold at the SPI holding
+register at the fast corner (``make cs-n-hold``), and the same on the changed
+chip (``make cs-n-hold-eco``). The ring keeps the kit's TopMetal2 spacing
+beside wide lines (TM2.bR; ``make top-metal-space``, no marker on either).
+Every project script passes at both but the listed 1 ms bin. The figures of
+releases 1.2, 1.1 and 1.0 follow.
 
 Release 1.2 (spare cells and a metal-only change) is commit ``cb8b9e9``. Its
 release run rebuilt every level from a fresh clone and gives SIGNOFF PASS,
@@ -375,7 +378,11 @@ with the release bars too, at ``fft_engine`` (setup +2.536 ns, hold
 setup +1.617 ns, hold +0.076 ns, 26.96 mW) and at the chip with the
 metal-only change (no cell changed, only Metal1 to Metal5 and Via1 to Via4
 changed, setup +1.618 ns, hold +0.076 ns, 26.96 mW). Every project script
-passes but the listed 1 ms bin. The figures of releases 1.1 and 1.0 follow.
+passes but the listed 1 ms bin. The chip's GDS in every release up to 1.2,
+and so in each of its changes, breaks the kit's rule TM2.bR at two places,
+(1151.52, 330.76) and (1151.52, 1952.36), where the core ring's 10 um
+TopMetal2 wires run 4 um apart along the south and north sides; the
+sign-off's DRC did not show it. The figures of releases 1.1 and 1.0 follow.
 
 Release 1.1 (workload power) is commit ``689c954``. Its release run rebuilt
 every level from a fresh clone and gives SIGNOFF PASS, with the release bars

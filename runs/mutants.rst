@@ -160,3 +160,9 @@ from the random starts 1, 2 and 3 one lane presents a word with no read in
 flight (``rd_valid`` 2, 1 and 2). The random start 4, tried once by hand,
 left both lanes at 0 and passed: a random start shows the mutant only when it
 sets the register, so the four-state session is the one that always sees it.
+
+The chip laid out with its core ring wires 5 um apart (``oderzo_ring_1``)
+drew the same mutants: 28 of 30 and 19 of 20 caught at the chip, 28 of 30 and
+18 of 20 at the changed chip and 29 of 30 and 19 of 20 in ``fft_engine``, with
+the survivors named above: at both chips those of ``oderzo_requests_1``, in
+``fft_engine`` the stream flag and the bank 3 read enable.

@@ -361,3 +361,16 @@ its record.
      - 0
      - as in that run
      - as in that run
+   * - ``oderzo_ring_1`` (the chip with its core ring wires 5 um apart, from
+       a fresh clone of ``c99062e`` with an empty build; the changed chip's
+       sign-off again at ``84d2198``)
+     - fft_engine, oderzo, oderzo_eco
+     - finish (GDS), sign-off
+     - +2.536, +1.501, +1.501 (SCAN_OUT2's static output path)
+     - 0
+     - +0.067, +0.074, +0.074
+     - 331 (release 1.2's layout), 64, not measured (incremental global
+       route)
+     - 0
+     - 156,585, 522,219, 523,117
+     - 56.8%, 56.1%, 56.2%

@@ -8,7 +8,7 @@ file that a host reads over SPI. The chip level `oderzo` holds the 48-pad ring,
 eleven SRAMs and the core; the 2048-point FFT, `fft_engine`, is hardened as a
 partition of its own.
 
-![The routed chip with SAT_DONE and the mended interlock (working-build run oderzo_requests_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
+![The routed chip with its core ring wires 5 um apart (working build at c99062e, byte for byte the layout of run oderzo_ring_1, made by make doc-picture-oderzo)](doc/images/oderzo.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the host
 interface [doc/interface.rst](doc/interface.rst), the review table
@@ -19,27 +19,26 @@ diagram [doc/pads.rst](doc/pads.rst) and the integration notes
 
 ## Targets and results
 
-Figures come from the working build's run `oderzo_requests_1` at commit
-`45e18b4` (runs/oderzo_requests_1.rst), `RECORD=1 make signoff` on the
-chip's present layout, which gives SIGNOFF PASS at fft_engine (unchanged
-since release 1.2), at the chip and at the chip with the front-end format
-change, in both modes. `RECORD=1 make signoff` from a fresh clone of
-`cf495e1` with an empty build (`oderzo_requests_2`,
-runs/oderzo_requests_2.rst) rebuilt every layout byte for byte, gave the same
-three verdicts and figures, left `runs/signoff.csv` unchanged, and ran every
-project script on the chip and on the changed chip: 25 steps passed and 2
-failed, the throughput check at each with the listed 1 ms bin. Neither is a
-release run. Release 1.2's figures are in its own section below. Cell counts
-come from the runs named.
+Figures come from the run `oderzo_ring_1` (runs/oderzo_ring_1.rst):
+`RECORD=1 make signoff` from a fresh clone of commit `c99062e` with an empty
+build, which laid the chip out again with its core ring wires 5 um apart and
+ran every project script on the chip and the changed chip, then `RECORD=1
+make signoff-eco` in the same clone at `84d2198`, whose only change is the
+changed chip's frozen except list. It gives SIGNOFF PASS at fft_engine
+(unchanged since release 1.2), at the chip and at the chip with the
+front-end format change, in both modes; the project scripts pass but the
+throughput check with the listed 1 ms bin, at the chip and at the changed
+chip. It is not a release run. Release 1.2's figures are in its own section
+below. Cell counts come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
 |---|---|---|---|---|
-| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.536 ns | +1.087 ns (+1.387 ns between registers) | sign-off runs |
-| hold, every corner and mode, 50 ps | slack >= 0 | +0.067 ns | +0.070 ns | sign-off runs |
-| hold from CS_N rising at the SPI holding register, slow / fast | slack >= 0 | | +1.420 / +0.532 ns | own check |
-| flat timing across both levels, slow / fast | slack >= 0 | | setup +0.832 ns, hold +0.068 ns | own check |
+| CORE_CLK setup, every corner and mode, 5% OCV, 0.3 ns | slack >= 0 at 9.775 ns | +2.536 ns | +1.501 ns (+1.536 ns between registers) | sign-off runs |
+| hold, every corner and mode, 50 ps | slack >= 0 | +0.067 ns | +0.074 ns | sign-off runs |
+| hold from CS_N rising at the SPI holding register, slow / fast | slack >= 0 | | +0.529 / +0.168 ns | own check |
+| flat timing across both levels, slow / fast | slack >= 0 | | setup +1.243 ns, hold +0.065 ns | own check |
 | cells, first synthesis at FFT_W 13 | about 31,000 over both | 7,979 | 23,319 | cell_count |
-| cells, synthesized / placed | | 7,974 / 10,697 | 22,074 / 30,271 | sign-off runs |
+| cells, synthesized / placed | | 7,974 / 10,697 | 22,074 / 29,455 | sign-off runs |
 | spare clusters, every row site within 200 um | 200 um | 12, 190.1 um, 1.8% of cell area | 30, 193.4 um, 1.3% of cell area | spare report, placement check |
 | 4 ms bin | 80,000 cycles | | 65,711 | bench workload |
 | 3 ms bin | 60,000 cycles | | 51,336 | bench bins |
@@ -48,27 +47,29 @@ come from the runs named.
 | code transform | | | 12,309 | bench workload |
 | eight satellites by five 4 ms bins | 3.3 M cycles | | 2,726,912 as 40 bins and 8 code transforms; 2,727,028 from the START landing to IRQ_N | sign-off goals, specification |
 | die area, frozen at RTL freeze | 740,727 / 5,257,749 um2 | 740,726 | 5,257,749 | sign-off goals |
-| utilization of the area left by macros and halos | 56% | 56.8% | 57.0% | own check |
+| utilization of the area left by macros and halos | 56% | 56.8% | 56.1% | own check |
 | signals on Metal1 to Metal5, pad connections on the top metals | | sign-off limit | 24 shapes above Metal5, all on pad connections | sign-off routing, own check |
+| space beside a TopMetal2 line wider than 5 um over a run of more than 50 um (kit rule TM2.bR) | 5 um | no TopMetal2 | 0 markers | own check |
+| fft_engine's outputs from a power-on reset: known, valid bits low | every cycle | RTL (four states, three random starts) and netlist pass | | own check |
 | static IR drop | 1.0% / 2.0%, 3% summed | 0.039% | 0.284% (sums 0.264% VDD, 0.303% VSS) | sign-off runs, own check |
-| grid current, DC limit | 100% | 12.2% | 53.5% | own check |
-| power, workload (chip with fft_engine) | 22.8 mW / 34.0 mW | 22.69 mW | 26.84 mW | sign-off goals |
+| grid current, DC limit | 100% | 12.2% | 53.3% | own check |
+| power, workload (chip with fft_engine) | 22.8 mW / 34.0 mW | 22.69 mW | 26.82 mW | sign-off goals |
 | DRC / LVS | clean | clean / clean | clean / clean | sign-off runs |
 | coverage lines / branches | 90% | 100% / 100% | 98.8% / 96.3% | sign-off runs |
 | mutants, all / control | 85% / 70% | 29 of 30 / 19 of 20 | 28 of 30 / 19 of 20 | sign-off runs, runs/mutants.rst |
 | scan: 4 chains within 2%, shift at 25 MHz | pass | 261-262 flops | 1,420-1,421 flops, 2 lockup latches | own scan shift simulation |
-| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +5.014 ns, 37,292 sites (67,663 um2) | make eco-room |
+| room for the front-end format change: slack from the capture read register, free sites within 100 um | 1.0 ns | | +5.535 ns, 37,758 sites (68,508 um2) | make eco-room |
 
 ## The chip after release 1.2
 
 The chip's present layout is a synthesis and layout of the RTL at commit
 `28dc6e0`, on release 1.2's outline and pad ring, with fft_engine's release
-1.2 layout as its partition. Its RTL carries the per-satellite interrupt
-SAT_DONE (IRQ_STATUS[3]; host interface, section Fields) and orders the
-requests that meet as the host interface gives them (section Where requests
-meet). The figures in the table above and below come from the runs
-`oderzo_requests_1` and `oderzo_requests_2`, which built the same layouts;
-this layout has had no release run.
+1.2 layout as its partition and its core ring wires 5 um apart (commit
+`c99062e`). Its RTL carries the per-satellite interrupt SAT_DONE
+(IRQ_STATUS[3]; host interface, section Fields) and orders the requests that
+meet as the host interface gives them (section Where requests meet). The
+figures in the table above and below come from the run `oderzo_ring_1`; this
+layout has had no release run.
 
 SAT_DONE is part of the RTL, so the metal-only change that put it on release
 1.2's chip is not built. Its patch, scripts, tests and sign-off configuration
@@ -76,24 +77,25 @@ SAT_DONE is part of the RTL, so the metal-only change that put it on release
 `signoff/oderzo_metal_eco.toml`) stay in the tree, outside the build and CI,
 and run at commit `36d6f45`.
 
-The front-end format change on this layout adds 81 cells and removes 9 of
-30,271 (0.30%, limit 2%), with outline, pins, pin order and the placement of
+The front-end format change on this layout adds 82 cells and removes 7 of
+29,455 (0.30%, limit 2%), with outline, pins, pin order and the placement of
 kept cells unchanged (frozen check), and both equivalence steps give
 EQUIVALENT. Its figures beside the chip's:
 
 | figure | chip | with the front-end format change |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
-| setup / hold, every corner and mode | +1.087 / +0.070 ns | +1.087 / +0.070 ns |
-| setup from the capture read registers into the resampler | | +5.964 ns |
-| hold from CS_N rising at the SPI holding register, slow / fast | +1.420 / +0.532 ns | +1.420 / +0.533 ns |
-| flat timing across both levels, setup / hold | +0.832 / +0.068 ns | +0.832 / +0.068 ns |
-| placed cells, utilization | 30,271, 57.0% | 30,343, 57.1% |
-| IR sums VDD / VSS, grid current | 0.264% / 0.303%, 53.5% | 0.264% / 0.303%, 53.5% |
+| setup / hold, every corner and mode | +1.501 / +0.074 ns | +1.501 / +0.074 ns |
+| setup from the capture read registers into the resampler | | +6.345 ns |
+| hold from CS_N rising at the SPI holding register, slow / fast | +0.529 / +0.168 ns | +0.529 / +0.168 ns |
+| flat timing across both levels, setup / hold | +1.243 / +0.065 ns | +1.243 / +0.065 ns |
+| placed cells, utilization | 29,455, 56.1% | 29,530, 56.2% |
+| IR sums VDD / VSS, grid current | 0.264% / 0.303%, 53.3% | 0.264% / 0.303%, 53.3% |
 | scan chains | 1,420-1,421 flops | 1,420-1,422 flops (0.14% apart) |
 | signals above Metal5 | 24, all on pad connections | 24, all on pad connections |
+| TopMetal2 spacing beside wide lines (TM2.bR) | 0 markers | 0 markers |
 | 1 ms bin (open, R3) | 24,638 cycles | 24,638 cycles |
-| workload power (goal 34.0 mW) | 26.84 mW | 26.85 mW |
+| workload power (goal 34.0 mW) | 26.82 mW | 26.83 mW |
 
 `runs/signoff.csv` holds this layout's chip and changed-chip rows; its
 fft_engine and oderzo_metal_eco rows are release 1.2's.
@@ -141,6 +143,10 @@ reads a file that they change: `git diff cb8b9e9 36d6f45 -- rtl constraints
 designs signoff eco/*.patch flow/oderzo flow/fft_engine tools/*.mk tools/*.sh
 tools/*.tcl` shows no change, and flow/scripts only gains
 metal_eco_paths.tcl.
+
+Release 1.2's chip, and with it the changed chip and the metal-only change,
+breaks the kit's TopMetal2 spacing beside wide lines (TM2.bR) at two places
+on its core ring, which its sign-off did not show (see Open).
 
 ## Release 1.1
 
@@ -293,9 +299,11 @@ Closed:
   TopMetal2; fft_engine keeps its Metal5 limit.
 - The project's own checks in `make signoff`: flat timing, utilization, the
   IR sum, grid current, the four-state reset check, signal layers, the hold
-  of CS_N's rising edge and clock-path slew pass, at the chip and (but
-  clock-path slew, which reads the shared constraints) at the changed chip;
-  the throughput check keeps the 1 ms bin open at both.
+  of CS_N's rising edge, the TopMetal2 spacing beside wide lines and
+  clock-path slew pass, at the chip and (but clock-path slew, which reads the
+  shared constraints) at the changed chip, and the reset check of
+  fft_engine's ports passes on its RTL and netlist; the throughput check keeps
+  the 1 ms bin open at both.
 - fft_engine's setup slack: the drop from +2.03 to +1.32 ns came from the
   repair undoing optional sizing beyond its 0.05 ns aim; with the aim at
   2.0 ns it signs off at +2.40 ns (runs/fft_engine_setup_1.rst).
@@ -324,6 +332,16 @@ Closed:
   every layer but Metal1 to Metal5 and Via1 to Via4 unchanged (frozen check
   and mask comparison) and both equivalence steps passing.
 
+- The kit's TopMetal2 spacing beside wide lines (rule TM2.bR): the core
+  ring's wires are 5 um apart, and `make top-metal-space` and `make
+  top-metal-space-eco` find no marker on the chip and the changed chip. The
+  check is seen to fail on small bad layouts in CI and on the chip's layout
+  at `c13a556`, where it gives the two markers listed under Open.
+- A lost reset at fft_engine's ports: `make partition-reset` samples every
+  output of fft_engine from a power-on reset, and in CI it fails on a copy of
+  the RTL without the read lanes' request reset, in four states and from
+  three random starts (runs/mutants.rst).
+
 - The requests that meet a capture's end, an ABORT, a soft reset or the
   release of RST_N, and the hold of CS_N's rising edge: mended in the RTL and
   constraints, tested by the chip bench, `make cs-n-hold` on the chip and
@@ -342,15 +360,28 @@ Closed:
 
 Open:
 
+- `oderzo:drc:rule/TM2.bR` and `oderzo_eco:drc:rule/TM2.bR`: the chip of
+  releases 1.0, 1.1 and 1.2, and every chip layout built before `c99062e`
+  (whose grid script drew the ring with 4 um spacing from the first
+  floorplan on), breaks the kit's rule 'Min. space beside a line wider than 5.0 um, over a run of
+  more than 50.0 um, is 5.0 um' at two places, (1151.52, 330.76) and
+  (1151.52, 1952.36) in oderzo: the core ring's 10 um TopMetal2 wires ran
+  4 um apart along the south and north sides. `make top-metal-space` gives
+  these two markers on the chip rebuilt from release 1.2's commit `cb8b9e9`
+  and from `c13a556`; the changed chip and the metal-only change share the
+  ring. The sign-off's DRC gives no marker there, and the kit's deck, run on
+  its own, none either (flow/checks/README.rst). The present layout keeps
+  5 um and has no marker, but it has had no release run.
 - The release comparison with release 1.0 leaves 19 registers out on purpose
   (pipeline and read registers that now hold while empty), and through them
   about 550 bits that only those registers read (the resampler's NCO, window and
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
-- The chip's present layout is signed off by `make signoff` in the working
-  build and from a fresh clone (`oderzo_requests_1`, `oderzo_requests_2`),
-  not by a release run: no release commit is named for it and the release
-  bars (`signoff run --release`) have not run on it.
+- The chip's present layout is signed off by `make signoff` from a fresh
+  clone (`oderzo_ring_1`, with the changed chip's sign-off run again after
+  its frozen list was renewed), not by a release run: no release commit is
+  named for it and the release bars (`signoff run --release`) have not run
+  on it.
 - The sign-off command's hold check leaves out the reset-to-output arcs, so
   it does not time CS_N's rising edge against the SPI holding register; the
   project's `make cs-n-hold` (chip) and `make cs-n-hold-eco` (changed chip)
@@ -382,7 +413,8 @@ Open:
   runs/rtl_freeze.rst).
 - Global routing reports congestion over the capacity that it keeps (the
   chip's route stage: 60 in release 1.0, 35 in release 1.1, 71 with the
-  spares of release 1.2, 130 on the chip laid out again), while detailed
+  spares of release 1.2, 130 on the chip laid out again, 64 with the ring
+  wires 5 um apart), while detailed
   routing ends with no violation.
 - The own grid current check judges a pad cell's pin shapes at the layer's
   least width, far narrower than they are drawn; its figure at the bond pad
@@ -417,7 +449,9 @@ and its R1 bank proof, the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the flow of `fft_engine` through placement with
 its floorplan and spare cell checks and their bad cases, the equivalence of
 that netlist with the RTL, the early
-sign-off of both levels, the scan shift check's lockup latch case and the SRAM
+sign-off of both levels, the scan shift check's lockup latch case, the reset
+check of fft_engine's ports on its RTL and on a copy with a lost reset, the
+TopMetal2 spacing check on its good and bad layouts, and the SRAM
 pin reset rule. `make signoff` rebuilds both levels to GDS, puts the
 engineering change on the rebuilt chip, and runs the sign-off command on all
 three and the project's own checks; `RECORD=1 make signoff` also renews each row in runs/signoff.csv
@@ -435,10 +469,12 @@ its own:
 | bonding diagram | `make bonding-diagram` | doc/images/bonding.png |
 | room for a change at the capture read registers | `make eco-room LEVEL=oderzo` | build/checks |
 | hold from CS_N rising at the SPI holding register | `make cs-n-hold`, `make cs-n-hold-eco` | build/checks/oderzo/cs_n_hold.*.rpt, build/checks/oderzo_eco/oderzo/ |
+| TopMetal2 spacing beside wide lines, kit rule TM2.bR | `make top-metal-space`, `make top-metal-space-eco` | build/checks/oderzo/top_metal_space.log, build/checks/oderzo_eco/oderzo/ |
+| fft_engine's outputs from a power-on reset | `make partition-reset` (`make partition-reset-rtl` without the netlist) | build/checks/fft_engine/partition_reset_*.log |
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its SIGNOFF PASS is signed off. Synthesis, place and route,
 simulation and equivalence use the tools listed in
 [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and
-Python 3 with NumPy beside them, and the IHP SG13G2 kit under `$PDK_ROOT`.
+Python 3 with NumPy and KLayout's module beside them, and the IHP SG13G2 kit under `$PDK_ROOT`.
 `build/` holds everything that is built and is never committed.
