@@ -144,22 +144,26 @@ Lost reset of the read lanes' request register
 
 A mutant outside the sign-off's draws takes ``lane_en_pin <= 2'd0`` out of the
 reset branch of ``fft_engine``'s read lanes (``rtl/fft_engine/fft_engine.v``,
-the first register of the pipeline that presents ``rd_valid``). Every check
-that CI ran at commit ``c13a556`` passed with it. With the clock running
-through the reset, the register keeps its start value until the reset ends,
-and that value reaches ``rd_valid``, ``rd_data0`` and ``rd_data1`` in the
-second cycle after ``rst_n`` rises. From a start of zeros it holds its reset
-value anyway, so no run that starts every register at 0 can show it.
+the first register of the pipeline that presents ``rd_valid``). With it every
+run of both levels' benches passes (``signoff run ... --only bench`` on a copy
+of commit ``83620eb`` with the mutant applied), and so does the RTL session of
+the chip's reset check, which samples the chip's pins from 20 cycles after the
+reset. With the clock running through the reset, the register keeps its start
+value until the reset ends, and that value reaches ``rd_valid``, ``rd_data0``
+and ``rd_data1`` in the second cycle after ``rst_n`` rises. From a start of
+zeros it holds its reset value anyway, so no run that starts every register at
+0 can show it.
 
-The partition reset check (``make partition-reset``, ``partition_reset_tb.sv``)
-samples ``fft_engine``'s ports at every cycle from the reset on, in four
-states and from random two-state starts. ``make partition-reset-test``, in CI,
-applies the mutant to a copy of the RTL (``tests/cases/partition_reset``) and
-passes only when the check fails: in four states ``rd_valid`` reads X, and
-from the random starts 1, 2 and 3 one lane presents a word with no read in
-flight (``rd_valid`` 2, 1 and 2). The random start 4, tried once by hand,
-left both lanes at 0 and passed: a random start shows the mutant only when it
-sets the register, so the four-state session is the one that always sees it.
+The partition reset check (``make partition-reset``,
+``partition_reset_tb.sv``) samples ``fft_engine``'s ports at every cycle from
+the reset on, in four states and from random two-state starts. ``make
+partition-reset-test``, in CI, applies the mutant to a copy of the RTL
+(``tests/cases/partition_reset``) and passes only when the check fails: in
+four states ``rd_valid`` reads X, and from the random starts 1, 2 and 3 one
+lane presents a word with no read in flight (``rd_valid`` 2, 1 and 2). The
+random start 4, run once outside the test, left both lanes at 0 and passed: a
+random start shows the mutant only when it sets the register, so the
+four-state session is the one that always sees it.
 
 The chip laid out with its core ring wires 5 um apart (``oderzo_ring_1``)
 drew the same mutants: 28 of 30 and 19 of 20 caught at the chip, 28 of 30 and
