@@ -19,8 +19,14 @@ an empty build, from 03:46 to 05:30 UTC on one host. The changed chip's
 sign-off failed there on its frozen check, whose except list still named two
 wire buffers of the earlier layout that the change no longer removes. Commit
 ``84d2198`` renews the list, and ``RECORD=1 make signoff-eco`` ran again in
-the same clone from 05:35 to 06:17 UTC on the same layouts. It is not a
-release run.
+the same clone from 05:35 to 06:17 UTC on the same layouts. ``RECORD=1 make
+signoff`` then ran once more, whole, from a fresh clone of ``83620eb`` (this
+record's first commit) with an empty build, from 06:21 to 08:03 UTC: the DEF
+and final netlists of all three layouts are byte for byte those of the first
+clone, the three sign-off runs give SIGNOFF PASS with the same figures,
+``runs/signoff.csv`` came out unchanged, and 28 steps passed and 2 failed,
+the throughput check at the chip and at the changed chip with the listed
+1 ms bin. Neither is a release run.
 
 TopMetal2 spacing
 -----------------

@@ -28,7 +28,10 @@ changed chip's frozen except list. It gives SIGNOFF PASS at fft_engine
 (unchanged since release 1.2), at the chip and at the chip with the
 front-end format change, in both modes; the project scripts pass but the
 throughput check with the listed 1 ms bin, at the chip and at the changed
-chip. It is not a release run. Release 1.2's figures are in its own section
+chip. A second whole `RECORD=1 make signoff` from a fresh clone of `83620eb`
+rebuilt the same layouts byte for byte, gave the same three verdicts and
+figures, left `runs/signoff.csv` unchanged and passed 28 steps, failing only
+the throughput check at both chips. Neither is a release run. Release 1.2's figures are in its own section
 below. Cell counts come from the runs named.
 
 | target | limit | fft_engine | oderzo | run |
@@ -378,8 +381,7 @@ Open:
   point pipeline, the product unit's delay and operand stages, the search's
   input stage) are not compared. The testbench covers them; no proof does.
 - The chip's present layout is signed off by `make signoff` from a fresh
-  clone (`oderzo_ring_1`, with the changed chip's sign-off run again after
-  its frozen list was renewed), not by a release run: no release commit is
+  clone (`oderzo_ring_1`, twice), not by a release run: no release commit is
   named for it and the release bars (`signoff run --release`) have not run
   on it.
 - The sign-off command's hold check leaves out the reset-to-output arcs, so
